@@ -32,8 +32,8 @@ SLICE_ECO = eco
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rat_slice/$(SLICE_ECO)
 
 slice-eco: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef
-	$(SLICE_FLOW) FLOW_VARIANT=$(SLICE_ECO) run ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/rat_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(SLICE_FLOW) FLOW_VARIANT=$(SLICE_ECO) run ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC=$(CURDIR)/flow/rat_slice/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
 	$(SLICE_FLOW) FLOW_VARIANT=$(SLICE_ECO) do-6_final.sdc do-6_report do-gds

@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	SLICE_VIEWS=$(SLICE_VIEWS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: $(addprefix top-,$(TOP_STAGES)) top-report top-stage-report top-clean
+.PHONY: $(addprefix top-,$(TOP_STAGES)) top-eco top-report top-stage-report top-clean
 
 top-synth top-floorplan top-place: top-%:
 	$(TOP_FLOW) $*
@@ -24,6 +24,18 @@ top-cts top-route: top-%:
 
 top-finish:
 	$(TOP_FLOW) do-finish do-gds
+
+# timing ECO on the routed top, saved as a variant of its own and finished by the flow's report and GDS steps
+TOP_RESULTS = build/rat_top/results/asap7/rat_top/base
+TOP_ECO = eco
+TOP_ECO_RESULTS = build/rat_top/results/asap7/rat_top/$(TOP_ECO)
+
+top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) run ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/rat_top/func.sdc \
+	  SETUP_SLACK_MARGIN=10 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
 top-clean:
 	$(TOP_FLOW) clean_all

@@ -30,7 +30,7 @@ keeps more than that.
 Fix
 ---
 
-``eco.tcl`` reads the slice-5 database with its routed SPEF
+``flow/common/eco.tcl`` reads the slice-5 database with its routed SPEF
 at both corners and sources the functional SDC after the parasitics, because
 the SDC takes the mean clock arrival when it is read. Fill cells are removed
 and the global router is started in incremental mode before any edit,

@@ -14,7 +14,7 @@ foreach corner {slow fast} {
 # the SDC takes the mean clock arrival when it is sourced, so it comes after the parasitics
 unset -nocomplain ::env(FLOW_TEST_FREE)
 set ::clock_tree_built 1
-source $::env(SLICE_SDC)
+source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max -digits 1
