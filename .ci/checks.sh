@@ -18,8 +18,11 @@ step() {
 }
 
 # function checks of both levels, beside the flow
-step bench_top signoff run signoff/rat_top.toml -j 6 --only lock,design,bench,mutants --out "$log/signoff_top" &
+step bench_top signoff run signoff/rat_top.toml -j 4 --only lock,design,bench --out "$log/signoff_top" &
 bench_top=$!
+# the mutant runs on two cores: at six, signoff 1.6d once failed to start a run ('Text file busy')
+step mutants_top signoff run signoff/rat_top.toml -j 2 --only mutants --out "$log/signoff_top_mutants" &
+mutants_top=$!
 step bench_slice signoff run signoff/rat_slice.toml -j 2 --only lock,design,bench --out "$log/signoff_slice" &
 bench_slice=$!
 
@@ -45,6 +48,7 @@ passed=0
 failed=0
 wait $xcheck && passed=$((passed + 1)) || failed=$((failed + 1))
 wait $bench_top && passed=$((passed + 1)) || failed=$((failed + 1))
+wait $mutants_top && passed=$((passed + 1)) || failed=$((failed + 1))
 wait $bench_slice && passed=$((passed + 1)) || failed=$((failed + 1))
 wait $flow_job && passed=$((passed + 1)) || failed=$((failed + 1))
 cat "$log/flow_steps.txt"

@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	SLICE_VIEWS=$(SLICE_VIEWS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: $(addprefix top-,$(TOP_STAGES)) top-eco top-report top-stage-report top-clean
+.PHONY: $(addprefix top-,$(TOP_STAGES)) top-eco top-picture top-report top-stage-report top-clean
 
 top-synth top-floorplan top-place: top-%:
 	$(TOP_FLOW) $*
@@ -32,10 +32,20 @@ TOP_ECO_RESULTS = build/rat_top/results/asap7/rat_top/$(TOP_ECO)
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) run ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/rat_top/func.sdc \
-	  SETUP_SLACK_MARGIN=10 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  SETUP_SLACK_MARGIN=10 ECO_REPAIR_DESIGN=1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-6_final.sdc do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) SKIP_REPORT_METRICS=1 do-6_final.sdc do-6_report do-gds
+
+# picture of a saved stage
+TOP_PICTURE ?= runs/rat_top_final.png
+TOP_PICTURE_STAGE ?= 6_final
+TOP_PICTURE_VARIANT ?= base
+
+top-picture:
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) FLOW_VARIANT=$(TOP_PICTURE_VARIANT) run PICTURE=$(CURDIR)/$(TOP_PICTURE) \
+	  PICTURE_STAGE=$(TOP_PICTURE_STAGE) PICTURE_WIDTH=1200 RUN_SCRIPT=$(CURDIR)/flow/rat_top/picture.tcl RUN_LOG_NAME_STEM=6_picture
+	magick $(TOP_PICTURE) -colors 32 PNG8:$(TOP_PICTURE)
 
 top-clean:
 	$(TOP_FLOW) clean_all

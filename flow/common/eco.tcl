@@ -40,7 +40,18 @@ set before [connections]
 
 # the global router has to watch every edit from here on, or the resizer's first swapMaster crashes it
 source $::env(FASTROUTE_TCL)
+# the level's own routing hooks, where it has them (the top's; the slice has none)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
+
+# slew, capacitance and fanout, where the routed wires came out longer than their global routes
+# (the top sets ECO_REPAIR_DESIGN; the slice's ECO ran without this step)
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
 
 # setup, by sizing and pin swaps alone
 # the rebuffering moves need global routes for every net, which a routed database read from disk does not have (RSZ-0074)
@@ -106,6 +117,9 @@ foreach net $nets {
 }
 puts "nets to reroute: [llength $nets], wires removed: $destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
