@@ -32,7 +32,8 @@ TOP_ECO_RESULTS = build/rat_top/results/asap7/rat_top/$(TOP_ECO)
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) run ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/rat_top/func.sdc \
-	  SETUP_SLACK_MARGIN=10 ECO_REPAIR_DESIGN=1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  SETUP_SLACK_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_FROM_DEF=1 ECO_CLOCK_SLEW=150 ECO_MACRO_HALO=2.0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) SKIP_REPORT_METRICS=1 do-6_final.sdc do-6_report do-gds

@@ -114,3 +114,75 @@ and the SLVT share is 0% at both levels.
 The picture of the global-routing database of run top-4 (``flow/rat_top/picture.tcl``)
 shows the slices, the 104 um spine and the I/O pins; at this width the
 standard cells are not drawn.
+
+Run top-5
+---------
+
+Run top-5 took the global-routing database of run top-4 through detailed
+routing on twelve threads (``make top-route`` minus its global-routing step,
+with ``do-5_2_route``), then through the flow's final report and the GDS with
+the ECO'd slice's GDS (``make top-finish``). Detailed routing ended clean after
+2 h 20 min and 30.5 GB at its peak::
+
+    iteration   0       1       2      3    4   5   6   7   8
+    violations  34590   10256   9012   337  22  7   2   2   0
+
+    total wire 1,406,253 um (M2 315,817, M3 304,895, M4 360,538, M5 201,444,
+    M6 165,457, M7 58,099), 1,014,359 vias
+
+The sign-off command then ran in full in both modes on the routed top
+(``signoff run signoff/rat_top.toml --record``, build/signoff/rat_top). It
+fails. Its misses, each listed in ``signoff/pending``:
+
+- slack: setup -89.3 ps at the slow corner, at ``u_pool.double_free`` from
+  ``u_free.lane_tag[147]`` through twenty gates, 61 endpoints, -609 ps in all;
+  hold -18.5 ps at the fast corner on the output ports' queue registers, 49
+  endpoints, in both modes.
+- electrical: 145 pins over the Liberty slew limit at the slow corner. The
+  worst are five clock leaf buffers in the north I/O strip (541 ps against
+  320 ps): their branch, ``clknet_4_7_0_clk``, runs from a BUFx24 in the spine
+  past the north slices and came out at 60 fF of wire, about 350 um for a
+  box of 48 by 89 um. The rest are data nets across the spine's centre, where
+  the router detoured.
+- clocks: port skew 181 ps against 62.5 ps, at 25 output-port registers of
+  ``gen_output[1]`` on that branch.
+- ir: 36.8% on VDD and 33.1% on VSS against 2%. Every node over 2% lies in
+  the four rows along the slices' upper and lower edges (y 76.95 to 77.76 and
+  178.20 to 179.01 um). The macro grid's halo of 2 um stops the core grid's
+  M5 straps at 2 um from each slice (they start at y = 78.007), while
+  ``MACRO_ROWS_HALO_Y`` of 1.08 um lets rows start closer, so those rows'
+  rails have no via up anywhere along the die.
+- lvs: 5 shorts, and macros: the slice's LEF differs from the one the layout
+  was made with. The top's database holds the placed slice's abstract (its
+  obstructions span 1.296 to 103.248 by 0 to 64.823 um), not the hand-off
+  LEF of the routed slice (1.177 to 103.475 by 0 to 65.075 um): the routed
+  slice has metal in that margin, and five top nets routed through it.
+- rtl: 812 of 3,964 registers, two outputs (``apb_prdata[25]`` and ``[30]``)
+  and 320 slice inputs unmatched or different. The misses lie in the pool
+  (``bitmap``, ``slot_index``, ``slot_rank``, ``bank_count``, ``free_count``)
+  and in the output queues, whose unpacked arrays the synthesized netlist
+  names by other indices (``u_pool.bank_count[0][13:7]`` where the RTL has
+  ``bank_count[1][6:0]``). equiv (final netlist against the synthesized one)
+  and gatesim pass.
+
+Passed: lock, size, design, structure, crossings, placement, grid, equiv,
+parasitics, corners, bench, coverage, power, constrained, exceptions, sdc,
+gatesim, routing and mutants (the mutant run that failed to start once at six
+cores passed when tried again).
+
+Fix
+---
+
+``make top-eco`` runs ``flow/common/eco.tcl`` on the routed top with four
+additions that only the top sets: it reads the routed DEF afresh with the
+hand-off LEF and copies the 848,815 route guides from the database, so that
+the slice's obstructions are the routed slice's and the router moves the five
+shorted nets; it gives every clock branch whose leaf buffers see more than
+150 ps a buffer of the driver's type at their centre (four branches: 3, 1, 5
+and 1 leaf buffers); it repairs slew (22 buffers on 50 nets); and it moves the
+cells out of the rows within 2 um of a slice's upper and lower edge (1,769
+cells). Setup sizing reached -15.3 ps and hold repair +10.0 ps in the ECO's
+own estimate with the routed parasitics. The floorplan itself should start
+the rows at the grid's halo (``MACRO_ROWS_HALO_Y`` at least 2.0 um) and be
+made with the hand-off views; that needs the top run again from its
+floorplan.

@@ -47,7 +47,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
+# rows keep clear of the macro grid's 2 um halo, inside which the core grid's M5 straps stop: rows at 1.08 um left the
+# rails along the slices' edges without a via up, at 37% drop (run top-5)
+export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -17,8 +17,9 @@ in `doc/interface.rst`.
 
 ![rat_slice after its timing ECO](runs/rat_slice_final.png)
 
-`rat_slice` is signed off (SIGNOFF PASS, run slice-6). `rat_top` is not. See
-the status below and `runs/`.
+`rat_slice` is signed off (SIGNOFF PASS, run slice-6). `rat_top` is routed
+and has a GDS, and its full sign-off run fails (run top-5). See the status
+below and `runs/`.
 
 ## Targets and results
 
@@ -42,7 +43,9 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | SLVT share | at most 25% | 0% (LVT only) | slice-6, top-3 |
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 443 | slice-6, scan shift check |
 | flat insertion delay, skew | 600 ps, 100 ps | 493 to 565 ps, 71.7 ps at SS (estimate, unrouted top) | top-4 |
-| top static IR drop | 2% | not measured, the top is not routed | |
+| top setup and hold, every corner and mode | 0 | -89.3 ps setup (SS), -18.5 ps hold (FF) | top-5 sign-off |
+| top static IR drop | 2% | 36.8% (VDD), 33.1% (VSS), in the rows along the slices' edges | top-5 sign-off |
+| top DRC and LVS | clean | router 0 violations; LVS 5 shorts into slice metal | top-5 sign-off |
 
 ## Building and testing
 
@@ -60,7 +63,7 @@ the four-state reset check with its bad case.
 | `make bench` | function checks of both levels |
 | `make model` | the two Murphi models (rumur from Debian), about 12 minutes |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-eco`, `slice-abstract` | the slice flow, stage by stage, its timing ECO and its hand-off views |
-| `make top-place`, `top-cts`, `top-route`, `top-finish`, `top-stage-report` | the top flow; `SLICE_VIEWS` names the slice views it reads |
+| `make top-place`, `top-cts`, `top-route`, `top-finish`, `top-eco`, `top-stage-report`, `top-picture` | the top flow, its scripted ECO on the routed database and its reports; `SLICE_VIEWS` names the slice views it reads |
 | `make slice-check`, `make slice-check-case` | the slice's floorplan and scan targets, and the bad case that must fail them |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-case` | scan shift simulation of the final netlists through every chain, and its bad netlists |
 | `make flat-timing`, `flat-clock`, `cells-vt`, `cells-utilization`, `flat-cases` | flat timing and clock arrivals across the hierarchy in OpenSTA, SLVT share, utilization, and their bad cases |
@@ -97,16 +100,26 @@ tree misses two of the plan's own budgets, which the command does not judge:
 its registers' arrivals spread over 40.6 ps against 25 ps, and the latest
 comes 216.2 ps after its clock pin against 200 ps.
 
-`rat_top` is placed, has its clock tree and is globally routed with no
-overflow (run top-4), but detailed routing was stopped before its first
-iteration ended, so the top has no GDS and no sign-off run. On the
-global-routing database with estimated parasitics, the project's flat timing
-finds setup -27.1 ps at the slow corner (three `scan_in` inputs of slice 3 in
-functional mode) and hold -7.3 ps at the fast corner (two scan paths). Flat
-insertion is 493 to 565 ps with 71.7 ps of skew at the slow corner, inside the
-600 ps and 100 ps limits and over the plan's 520 ps. These are estimates
-(`runs/top_route.rst`). The scan shift simulation passes all 42 chains of that
-netlist.
+`rat_top` is placed, has its clock tree, and is routed with no router
+violations (run top-5: detailed routing of run top-4's global route, 2 h 20
+min on twelve threads). Its GDS holds the eight ECO'd slices. The sign-off
+command ran in full in both modes and fails on setup (-89.3 ps, 61 endpoints),
+hold (-18.5 ps at the fast corner), slew (145 pins, worst 541 ps at five clock
+leaf buffers of one long branch to the north I/O strip), port skew (181 ps),
+static IR drop (36.8%), LVS (5 shorts into slice metal), the slice's LEF
+(the top was floorplanned with the placed slice's abstract) and the rtl
+comparison (the pool's arrays are named by other indices in the synthesized
+netlist). Each miss and its cause is in `signoff/pending` and
+`runs/top_route.rst`, and the run's lines in `runs/signoff_rat_top.txt`. The
+other 22 checks pass, among them DRC, routing, equiv, gatesim, crossings,
+power (137.5 mW) and mutants.
+
+`make top-eco` is the scripted ECO for these misses on the routed database:
+it reads the routed DEF with the hand-off LEF, splits the slow clock branches,
+repairs slew, setup (by sizing) and hold, and moves the cells out of the rows
+within 2 um of the slices. Its result has not been signed off. The floorplan
+now starts the rows 2.16 um from the slices, so that a rebuilt top has no
+rails outside the core grid's reach; that floorplan has not been run.
 
 `make signoff` has not been run from a clean checkout: the slice alone takes
 about three hours to its ECO, and the top's first detailed-routing iteration
