@@ -125,7 +125,10 @@ to the top and 1% to the slices. Each SRAM is taken at 3 mW in that analysis.
 The block's power comes from the testbench's workload run. A slice draws 13.5
 mW at the typical corner (run slice-6), of which 10.6 mW is its two SRAMs as
 their Liberty gives it, more than the 3 mW each that the plan allots, so the
-drop analysis keeps the Liberty's figure.
+drop analysis keeps the Liberty's figure. The whole block draws 137.5 mW at the
+typical corner (run top-5 sign-off), and its measured drop there was 36.8%,
+all of it in the rows along the slices' edges, outside the core grid's reach
+(see the README's status); the rest of the die stayed under 2%.
 
 Scan
 ----
@@ -171,7 +174,8 @@ port lists of ``rat_top`` and             fixed
 interface specification                   written
 RTL, testbench and reference model        built; RTL frozen at commit 156824f
 ``rat_slice``                             routed, signed off (run slice-6)
-``rat_top``                               see the README's status
+``rat_top``                               routed, sign-off fails (run top-5);
+                                          see the README's status
 views of the base and B0 revisions        not built
 bump pitch and pad size                   set (above)
 ========================================  =====================================

@@ -131,6 +131,17 @@ figure is the fast corner's.
      - 74,778 with taps
      - 63,302 (cells and slices)
      - `top-route`_
+   * - top-5
+     - rat_top, detailed route of top-4's global route
+     - routed, GDS, full sign-off (FAIL)
+     - -89.3
+     - -609 (sign-off), -694.6 (flat)
+     - -18.5 (FF)
+     - 0
+     - 0 router, DRC pass, 5 LVS shorts
+     - 74,778 with taps
+     - 63,302 (cells and slices)
+     - `top-route`_
 
 .. _slice-placement: slice_placement.rst
 .. _slice-route: slice_route.rst

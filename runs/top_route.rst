@@ -170,6 +170,32 @@ parasitics, corners, bench, coverage, power, constrained, exceptions, sdc,
 gatesim, routing and mutants (the mutant run that failed to start once at six
 cores passed when tried again).
 
+The project's own checks on the routed top of run top-5, with the top's
+routed SPEF and the routed SPEF of the slice of run slice-6 read once for each
+instance (``make flat-timing flat-clock cells-vt cells-utilization``)::
+
+    slow func:  setup WNS -89.3 ps, TNS -694.6 ps, 67 failing of 44386; hold WNS 9.3 ps
+    slow shift: setup WNS 549.9 ps; hold WNS 11.0 ps
+    fast func:  setup WNS 184.2 ps; hold WNS -18.5 ps, TNS -352.3 ps, 49 failing
+    fast shift: setup WNS 823.9 ps; hold WNS -18.5 ps, TNS -353.0 ps, 49 failing
+    slow func: 19875 clock pins (16 SRAM), late arrival 463.4 to 706.1 ps, skew 242.7 ps
+    fast func: 19875 clock pins (16 SRAM), late arrival 309.7 to 522.7 ps, skew 213.0 ps
+    slices at SS: 473.0 to 538.7 ps; top registers at SS: 463.4 to 706.1 ps
+    SLVT 0.0% of 246,976 cells; top utilization 13.1% of the core outside the slices, slice 51.6%
+
+Flat timing finds the sign-off command's worst paths and, inside the slices,
+paths from the pool's ``slot_valid`` into the slices' ``dst_tag`` registers
+(-51.9 ps), which the top's Liberty view of the slice folds into its input
+arcs. Flat insertion (706.1 ps) and skew (242.7 ps) break the 600 ps and
+100 ps limits, both at the output queue registers of ``gen_output[1]`` on the
+slow north-strip branch; the slices' own registers arrive within 473.0 to
+538.7 ps.
+
+.. image:: rat_top_final.png
+
+The picture of run top-5's final database (``make top-picture``) shows the top
+wires crossing the slices on M7.
+
 Fix
 ---
 

@@ -40,9 +40,10 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | slice DRC and LVS | clean | pass | slice-6 sign-off |
 | top outline | about 2:1, channels at most 12 um | 466.1 x 256.0 um (119,310 um2), channels 11.7 um | top-3 |
 | top cells (planned 17,000) | 34,000 in the limits | 54,901 synthesized; size check passes | top sign-off, size check |
-| SLVT share | at most 25% | 0% (LVT only) | slice-6, top-3 |
+| SLVT share | at most 25% | 0% (LVT only) | slice-6, top-5 |
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 443 | slice-6, scan shift check |
-| flat insertion delay, skew | 600 ps, 100 ps | 493 to 565 ps, 71.7 ps at SS (estimate, unrouted top) | top-4 |
+| flat insertion delay, skew | 600 ps, 100 ps | 463.4 to 706.1 ps, skew 242.7 ps at SS (routed top) | top-5, flat clock check |
+| flat setup and hold | 0 | -89.3 ps setup (SS func), -18.5 ps hold (FF) | top-5, flat timing check |
 | top setup and hold, every corner and mode | 0 | -89.3 ps setup (SS), -18.5 ps hold (FF) | top-5 sign-off |
 | top static IR drop | 2% | 36.8% (VDD), 33.1% (VSS), in the rows along the slices' edges | top-5 sign-off |
 | top DRC and LVS | clean | router 0 violations; LVS 5 shorts into slice metal | top-5 sign-off |
@@ -114,6 +115,14 @@ netlist). Each miss and its cause is in `signoff/pending` and
 other 22 checks pass, among them DRC, routing, equiv, gatesim, crossings,
 power (137.5 mW) and mutants.
 
+The project's own checks on the routed top (run top-5) agree: flat setup
+-89.3 ps at the slow corner (TNS -694.6 ps, with paths from the pool into the
+slices' registers at -51.9 ps that the slice's Liberty view folds in), flat
+hold -18.5 ps at the fast corner, and flat clock insertion 463.4 to 706.1 ps
+with 242.7 ps of skew at the slow corner, both over their limits at the
+output queue registers on the slow north-strip branch; the slices' registers
+arrive at 473.0 to 538.7 ps. SLVT share is 0%.
+
 `make top-eco` is the scripted ECO for these misses on the routed database:
 it reads the routed DEF with the hand-off LEF, splits the slow clock branches,
 repairs slew, setup (by sizing) and hold, and moves the cells out of the rows
@@ -122,8 +131,10 @@ now starts the rows 2.16 um from the slices, so that a rebuilt top has no
 rails outside the core grid's reach; that floorplan has not been run.
 
 `make signoff` has not been run from a clean checkout: the slice alone takes
-about three hours to its ECO, and the top's first detailed-routing iteration
-was on course for about 50 minutes on eight threads.
+about three hours to its ECO, and the top about six more (its clock tree 1.5
+h, global route 1.2 h and detailed route 2.3 h on twelve threads, run top-4
+and top-5), more than one working session. It does not yet run the top's
+ECO.
 
 Open items stand in `signoff/pending`, each with its figure. The B0 revision
 and the hand-off views of either revision are not built.
