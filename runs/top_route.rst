@@ -172,7 +172,7 @@ cores passed when tried again).
 
 The project's own checks on the routed top of run top-5, with the top's
 routed SPEF and the routed SPEF of the slice of run slice-6 read once for each
-instance (``make flat-timing flat-clock cells-vt cells-utilization``)::
+instance (``make flat-timing flat-clock cells-vt cells-utilization scan-shift-top``)::
 
     slow func:  setup WNS -89.3 ps, TNS -694.6 ps, 67 failing of 44386; hold WNS 9.3 ps
     slow shift: setup WNS 549.9 ps; hold WNS 11.0 ps
@@ -182,6 +182,7 @@ instance (``make flat-timing flat-clock cells-vt cells-utilization``)::
     fast func: 19875 clock pins (16 SRAM), late arrival 309.7 to 522.7 ps, skew 213.0 ps
     slices at SS: 473.0 to 538.7 ps; top registers at SS: 463.4 to 706.1 ps
     SLVT 0.0% of 246,976 cells; top utilization 13.1% of the core outside the slices, slice 51.6%
+    scan shift simulation of the routed netlist: 42 of 42 chains pass, 2400 shift clocks (make scan-shift-top)
 
 Flat timing finds the sign-off command's worst paths and, inside the slices,
 paths from the pool's ``slot_valid`` into the slices' ``dst_tag`` registers

@@ -121,7 +121,8 @@ slices' registers at -51.9 ps that the slice's Liberty view folds in), flat
 hold -18.5 ps at the fast corner, and flat clock insertion 463.4 to 706.1 ps
 with 242.7 ps of skew at the slow corner, both over their limits at the
 output queue registers on the slow north-strip branch; the slices' registers
-arrive at 473.0 to 538.7 ps. SLVT share is 0%.
+arrive at 473.0 to 538.7 ps. SLVT share is 0%, and the scan shift simulation
+passes all 42 chains of the routed netlist.
 
 `make top-eco` is the scripted ECO for these misses on the routed database:
 it reads the routed DEF with the hand-off LEF, splits the slow clock branches,
