@@ -213,3 +213,8 @@ own estimate with the routed parasitics. The floorplan itself should start
 the rows at the grid's halo (``MACRO_ROWS_HALO_Y`` at least 2.0 um) and be
 made with the hand-off views; that needs the top run again from its
 floorplan.
+
+The ECO's detailed routing (4,976 nets rerouted) had reached 40% of its first
+iteration, with 16,563 violations and 32 GB on ten threads, after 32 minutes,
+when it was stopped with the session. The ECO has no result yet. A first
+attempt beside the sign-off run had been killed for memory.
