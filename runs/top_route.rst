@@ -216,5 +216,5 @@ floorplan.
 
 The ECO's detailed routing (4,976 nets rerouted) had reached 40% of its first
 iteration, with 16,563 violations and 32 GB on ten threads, after 32 minutes,
-when it was stopped with the session. The ECO has no result yet. A first
+when the run was stopped. The ECO has no result yet. A first
 attempt beside the sign-off run had been killed for memory.

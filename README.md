@@ -134,7 +134,7 @@ rails outside the core grid's reach; that floorplan has not been run.
 `make signoff` has not been run from a clean checkout: the slice alone takes
 about three hours to its ECO, and the top about six more (its clock tree 1.5
 h, global route 1.2 h and detailed route 2.3 h on twelve threads, run top-4
-and top-5), more than one working session. It does not yet run the top's
+and top-5), about nine hours in all. It does not yet run the top's
 ECO.
 
 Open items stand in `signoff/pending`, each with its figure. The B0 revision
