@@ -31,14 +31,14 @@ xcheck:
 ci:
 	bash .ci/checks.sh
 
-# every level from a clean checkout to GDS, the sign-off command on both levels with the figures recorded in
+# every level from a clean checkout to GDS (the top through its timing ECO), the sign-off command on both levels with the figures recorded in
 # runs/signoff.csv, and the project's own checks; a failing step doesn't stop the ones after it, and the target
 # fails at the end
 SIGNOFF_VIEWS = $(CURDIR)/build/rat_slice/handoff_eco
 
 signoff:
 	$(MAKE) slice-place slice-cts slice-route slice-final slice-eco slice-abstract
-	$(MAKE) top-place top-cts top-route top-finish SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=8
+	$(MAKE) top-place top-cts top-route top-finish top-eco SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
 	status=0; \
 	signoff run signoff/rat_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/rat_top.toml -j $(SIGNOFF_CORES) --record || status=1; \

@@ -22,8 +22,9 @@ top-synth top-floorplan top-place: top-%:
 top-cts top-route: top-%:
 	$(TOP_FLOW) do-$*
 
+# the stock final report's metrics take hours at the top; timing is read by sign-off and the flat scripts
 top-finish:
-	$(TOP_FLOW) do-finish do-gds
+	$(TOP_FLOW) SKIP_REPORT_METRICS=1 do-finish do-gds
 
 # timing ECO on the routed top, saved as a variant of its own and finished by the flow's report and GDS steps
 TOP_RESULTS = build/rat_top/results/asap7/rat_top/base

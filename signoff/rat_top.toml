@@ -6,7 +6,7 @@ patience = 4
 # variant: the routed top as the flow left it (base) or after its timing ECO (eco, make top-eco)
 [vars]
 slice_views = "build/rat_slice/handoff_eco"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/rat_top/results/asap7/rat_top/base/1_2_yosys.v"

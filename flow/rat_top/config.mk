@@ -22,6 +22,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # the stock adder map turns the pool's population counts into ripples of full adders
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# unpacked arrays are mapped to flops before the memory passes can widen them, so that the flops keep their RTL names
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/canonicalize.tcl
 export ASAP7_USE_VT = LVT
 export CORNER = WC
 

@@ -1,12 +1,13 @@
 FLAT_WORK ?= build/flat
-FLAT_TOP_RESULTS ?= build/rat_top/results/asap7/rat_top/base
+# the routed top after its timing ECO (make top-eco); placement comes from the flow's own variant
+FLAT_TOP_RESULTS ?= build/rat_top/results/asap7/rat_top/eco
 FLAT_SLICE_RESULTS ?= build/rat_slice/results/asap7/rat_slice/eco
 FLAT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # final views of both levels
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
-FLAT_TOP_PLACED_ODB ?= $(FLAT_TOP_RESULTS)/3_place.odb
+FLAT_TOP_PLACED_ODB ?= build/rat_top/results/asap7/rat_top/base/3_place.odb
 FLAT_TOP_FINAL_ODB ?= $(FLAT_TOP_RESULTS)/6_final.odb
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
 FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RESULTS)/6_final.spef
