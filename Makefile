@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model bench xcheck ci signoff clean
+.PHONY: all model bench xcheck ci signoff signoff-builds clean
 
 all: slice-place top-place
 
@@ -31,19 +31,28 @@ xcheck:
 ci:
 	bash .ci/checks.sh
 
-# every level from a clean checkout to GDS (the top through its timing ECO), the sign-off command on both levels with the figures recorded in
-# runs/signoff.csv, and the project's own checks; a failing step doesn't stop the ones after it, and the target
-# fails at the end
+# every level from a clean checkout to GDS (the top through its timing ECO), the sign-off command on both levels
+# with the figures recorded in runs/signoff.csv, and the project's own checks; a failing step doesn't stop the ones
+# after it, and the target fails at the end. The whole takes longer than nine hours, so every stage is a file target
+# of the flow or is skipped once its output exists: a run that is stopped resumes from the last stage it saved.
 SIGNOFF_VIEWS = $(CURDIR)/build/rat_slice/handoff_eco
 
-signoff:
-	$(MAKE) slice-place slice-cts slice-route slice-final slice-eco slice-abstract
-	$(MAKE) top-place top-cts top-route top-finish top-eco SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+signoff: signoff-builds
 	status=0; \
 	signoff run signoff/rat_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/rat_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+signoff-builds:
+	$(SLICE_FLOW) route
+	test -f $(SLICE_RESULTS)/6_final.gds || $(MAKE) slice-final
+	test -f $(SLICE_ECO_RESULTS)/6_final.gds || $(MAKE) slice-eco
+	test -f $(SIGNOFF_VIEWS)/rat_slice_typical.lib || $(MAKE) slice-abstract
+	$(MAKE) top-route-resume SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) top-finish SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+	test -f $(TOP_ECO_RESULTS)/6_0_eco.odb || $(MAKE) top-eco SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+	test -f $(TOP_ECO_RESULTS)/6_final.gds || $(MAKE) top-eco-route SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
 
 clean:
 	rm -rf build/*

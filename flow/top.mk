@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	SLICE_VIEWS=$(SLICE_VIEWS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: $(addprefix top-,$(TOP_STAGES)) top-eco top-picture top-report top-stage-report top-clean
+.PHONY: $(addprefix top-,$(TOP_STAGES)) top-eco top-eco-route top-route-resume top-picture top-report top-stage-report top-clean
 
 top-synth top-floorplan top-place: top-%:
 	$(TOP_FLOW) $*
@@ -23,6 +23,11 @@ top-cts top-route: top-%:
 	$(TOP_FLOW) do-$*
 
 # the stock final report's metrics take hours at the top; timing is read by sign-off and the flat scripts
+# the flow's own file targets from synthesis to routing: each stage runs only where its saved database is missing or
+# older than its inputs
+top-route-resume:
+	$(TOP_FLOW) route
+
 top-finish:
 	$(TOP_FLOW) SKIP_REPORT_METRICS=1 do-finish do-gds
 
@@ -34,7 +39,13 @@ TOP_ECO_RESULTS = build/rat_top/results/asap7/rat_top/$(TOP_ECO)
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) run ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/rat_top/func.sdc \
 	  SETUP_SLACK_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_FROM_DEF=1 ECO_CLOCK_SLEW=150 ECO_MACRO_HALO=2.0 \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_ROUTE_ALL=1 ECO_ROUTE_SEPARATE=1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(MAKE) top-eco-route
+
+# the ECO's detailed routing, fill, report and GDS, from the repaired database that top-eco saved (6_0_eco.odb)
+top-eco-route: $(TOP_ECO_RESULTS)/6_0_eco.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) run ECO_ROUTE_SEPARATE=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) SKIP_REPORT_METRICS=1 do-6_final.sdc do-6_report do-gds

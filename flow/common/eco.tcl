@@ -236,14 +236,28 @@ foreach net $nets {
 }
 puts "nets to reroute: [llength $nets], wires removed: $destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
-  source $::env(PRE_DETAIL_ROUTE_TCL)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# ECO_ROUTE_ALL (the top sets it): every signal net's wires go, and the detailed router routes the whole block again
+# from the kept guides. Rerouting only the changed nets stopped in the router's second iteration at the top with
+# DRT-1231 (a scan input of an untouched register without an access point, once a worker had ripped its old wire up),
+# after 1 h 15 min; the router's first iteration had rerouted nearly the whole block anyway (33,148 violations).
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "every signal net to reroute: wires removed from $destroyed nets"
+}
+
+# the repaired database, from which the routing step (eco_route.tcl) can start again on its own
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+if {![info exists ::env(ECO_ROUTE_SEPARATE)] || !$::env(ECO_ROUTE_SEPARATE)} {
+  source [file join [file dirname [info script]] eco_route.tcl]
+}
