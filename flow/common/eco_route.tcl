@@ -1,8 +1,8 @@
 # detailed routing, fill and supplies of the repaired database that eco.tcl wrote (6_0_eco.odb); eco.tcl sources this
 # file itself unless ECO_ROUTE_SEPARATE is set, in which case it runs as a step of its own
 if {[info exists ::env(ECO_ROUTE_SEPARATE)] && $::env(ECO_ROUTE_SEPARATE)} {
+  # routing and fill need no timing libraries or parasitics
   read_db $::env(RESULTS_DIR)/6_0_eco.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
 }
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
   source $::env(PRE_DETAIL_ROUTE_TCL)
