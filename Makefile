@@ -31,9 +31,10 @@ xcheck:
 ci:
 	bash .ci/checks.sh
 
-# every level from a clean checkout to GDS (the top through its timing ECO), the sign-off command on both levels
+# every level from a clean checkout to GDS, the sign-off command on both levels
 # with the figures recorded in runs/signoff.csv, and the project's own checks; a failing step doesn't stop the ones
-# after it, and the target fails at the end. The whole takes longer than nine hours, so every stage is a file target
+# after it, and the target fails at the end. The top's ECO (make top-eco) is not part of it: its result (run
+# top-6) lost setup and slew against the routed top. The whole takes longer than nine hours, so every stage is a file target
 # of the flow or is skipped once its output exists: a run that is stopped resumes from the last stage it saved.
 SIGNOFF_VIEWS = $(CURDIR)/build/rat_slice/handoff_eco
 
@@ -51,8 +52,6 @@ signoff-builds:
 	test -f $(SIGNOFF_VIEWS)/rat_slice_typical.lib || $(MAKE) slice-abstract
 	$(MAKE) top-route-resume SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
 	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) top-finish SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
-	test -f $(TOP_ECO_RESULTS)/6_0_eco.odb || $(MAKE) top-eco SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
-	test -f $(TOP_ECO_RESULTS)/6_final.gds || $(MAKE) top-eco-route SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
 
 clean:
 	rm -rf build/*

@@ -13,5 +13,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
