@@ -143,6 +143,18 @@ figure is the fast corner's.
      - 63,302 (cells and slices)
      - `top-route`_
 
+   * - top-6
+     - rat_top, scripted ECO on top-5, every net rerouted
+     - routed, GDS, partial sign-off
+     - -234.3
+     - -1,864 (sign-off), -2,133.0 (flat)
+     - -23.6 (FF)
+     - 0
+     - 0 router; LVS pass
+     - see record
+     - see record
+     - `top-route`_
+
 .. _slice-placement: slice_placement.rst
 .. _slice-route: slice_route.rst
 .. _top-placement: top_placement.rst

@@ -218,3 +218,132 @@ The ECO's detailed routing (4,976 nets rerouted) had reached 40% of its first
 iteration, with 16,563 violations and 32 GB on ten threads, after 32 minutes,
 when the run was stopped. The ECO has no result yet. A first
 attempt beside the sign-off run had been killed for memory.
+
+Run top-6
+---------
+
+Run top-6 is the scripted ECO (``make top-eco``) on the routed top of run
+top-5, on ten threads for its repair and twelve for its routing. A first
+attempt, which rerouted only the nets of changed cells (4,976 nets), left
+33,148 violations after the router's first iteration, cut them to 1,846 in
+the second, and stopped at the start of the third with DRT-1231: the scan
+input of ``gen_output[0].u_output.gen_entry[2].payload[21]``, a register that
+the ECO had not touched, had no access point once a worker ripped its old wire
+up (1 h 15 min into routing). Since the first iteration had rerouted nearly
+the whole block anyway, the ECO now removes every signal net's wires and
+routes the block again from the kept guides (``ECO_ROUTE_ALL``), and saves
+its repaired database (``6_0_eco.odb``) before routing, which runs as a step
+of its own (``make top-eco-route``).
+
+The repair, the same in both attempts::
+
+    before:  setup WNS -89.3 ps, hold WNS -18.5 ps (routed parasitics of run top-5)
+    clock branches split: 4 (3, 1, 5 and 1 leaf buffers behind a new buffer each)
+    repair_design: 50 slew violations, 22 buffers on 50 nets
+    setup sizing: 111 endpoints, 220 cells resized up, 17 pin swaps; WNS -15.3 ps
+    hold: 117 endpoints, 134 buffers; WNS +10.0 ps
+    cells moved out of the rows within 2 um of the slices: 1,769 (max 2.9 um)
+    signal nets rerouted: 62,653
+
+Register names in the top's synthesis
+-------------------------------------
+
+The rtl miss of run top-5 came from the names, not the function: Yosys reads
+the pool's unpacked arrays (``bank_count``, ``slot_index``, ``slot_rank`` and
+the like) as memories, and synthesis's ``memory_share`` merges their
+constant-address ports into wide ones, so that ``memory_map`` names a flop by
+its wide word (``u_pool.bank_count[0][13:7]`` for the RTL's
+``bank_count[1][6:0]``). The sign-off command's register comparison then
+paired registers wrongly, and the misses spread to everything they feed. A
+trial on the pool alone reproduced the names, and mapping the memories before
+synthesis without widening (``memory -nowiden``, in
+``flow/rat_top/canonicalize.tcl``, the flow's ``SYNTH_CANONICALIZE_TCL``)
+gave every flop its RTL name, with the same 912 flops.
+
+The top's synthesis with that hook, in a build folder of its own, then passed
+the sign-off command's rtl check against its own synthesized database
+(``signoff run --only rtl`` with ``files.odb`` set to its ``1_synth.odb``):
+7 of 7 items, 242 s, with 13 of 15,049 compare points resting on random cycles
+(``u_pool.slot_rank[11][1]`` and others). The synthesized netlist has 55,601
+cells and 35,578 um2, against 54,909 cells and 34,213 um2 before (4% more
+area: the memories are mapped before the pass that shares their logic). The
+top of run top-5 keeps its old netlist, so its rtl row stays pending until the
+top is built again from synthesis (``make signoff``).
+
+Routing from the kept guides (62,653 nets, twelve threads) ended clean after
+2 h 7 min, 30.1 GB at its peak::
+
+    iteration   0       1       2      3    4   5  6  7  8  9  10
+    violations  37266   10896   9294   367  35  2  2  1  1  1  0
+
+    total wire 1,431,158 um (M2 314,616, M3 309,670, M4 364,144, M5 217,088,
+    M6 163,990, M7 61,647), 1,045,403 vias
+
+The sign-off command then ran on the ECO's result in part (``signoff run
+signoff/rat_top.toml --only slack,electrical,clocks,ir,lvs,macros`` with the
+configuration's variant at eco,
+build/signoff/rat_top_eco_part; the rest was left out for time; lines in
+``signoff_rat_top_eco.txt``):
+
+- lvs and macros: every item passes but one each, the pending row of run
+  top-5 under which nothing fails any more. No short is left, and the
+  database holds the hand-off LEF.
+- slack: worse. Setup -234.3 ps at the slow corner, 52 endpoints, -1,864 ps
+  in all, worst from ``gen_decode[0].u_decode.head_payload[5]`` into
+  ``gen_slice[0].u_slice/rn_dst_tag[24]``: 387 ps in one NOR2x1 whose input
+  net, driven by the BUFx10 ``place22604`` at 72.8 fF, reaches it at 894 ps of
+  slew. Hold -23.6 ps at the fast corner, 85 endpoints, worst from
+  ``scan_in[33]`` into ``u_retire.rt_name[43]``.
+- electrical: worse. 301 pins over the slew limit at the slow corner, worst
+  that NOR2x1's input (894 ps); no clock buffer is among them (the check's
+  slew report for the slow corner).
+- clocks: port skew 92.1 ps against 62.5 ps at the slow corner (181 ps in run
+  top-5), 57 of 1,141 port registers over; the rest of the clock items pass.
+- ir: could not run. The database read from DEF had lost every cell's supply
+  connections and the flow's global connection rules (456,106 supply pins on
+  no net), so the analysis stopped on the ECO's new cells. The routing step
+  now adds the level's rules again where a database has none
+  (``flow/common/supply_connect.tcl``); on this database that leaves no
+  supply pin unconnected, but the step has not been rerun.
+
+The project's own checks on the ECO's result (``make flat-timing`` with
+``FLAT_TOP_RESULTS`` at the eco variant, flat_clock.py on the same sessions,
+``make scan-shift-top`` with the eco netlist)::
+
+    slow func:  setup WNS -241.5 ps, TNS -2133.0 ps, 60 failing of 44386; hold WNS -19.7 ps, 1 failing
+    slow shift: setup WNS 541.1 ps; hold WNS -17.3 ps, 1 failing
+    fast func:  setup WNS 174.6 ps; hold WNS -23.7 ps, TNS -711.4 ps, 86 failing
+    fast shift: setup WNS 797.7 ps; hold WNS -24.6 ps, TNS -735.8 ps, 86 failing
+    slow func: late arrival 470.3 to 613.4 ps, skew 143.1 ps (top registers; slices' pins 337.8 to 361.7 ps)
+    fast func: late arrival 311.8 to 422.3 ps, skew 110.5 ps
+    scan shift simulation: 42 of 42 chains pass
+
+The clock branch split took the latest arrival from 706.1 to 613.4 ps and the
+skew from 242.7 to 143.1 ps, still over 600 and 100 ps. The full reroute lost
+what the sizing gained: the ECO's estimate of -15.3 ps was made on run top-5's
+wires, and the new wires of the pool-to-slice nets came out longer. Why the
+router took that net so far has not been analysed. The routed top of run
+top-5 (base) stays the variant that the sign-off configuration judges, and
+``make signoff`` leaves the ECO out. The ECO's picture is ``rat_top_eco.png``.
+
+.. image:: rat_top_eco.png
+
+Run top-7
+---------
+
+Run top-7 is ``make signoff`` from a clean clone of the repository (build
+folder empty), started at commit 368144c. Commits 232f45f and 0b1039a (the
+ECO's routing step and the resumable ``make signoff``) were pulled into the
+clone while the slice was in detailed routing; they touch no input of the
+slice's stages before its ECO. The slice took 1 min 27 s to synthesize,
+3 min 20 s in global placement, 2 min 19 s for its clock tree, 7 min 13 s in
+global routing and 1 h 41 min in detailed routing, and had its ECO and
+hand-off views about 2 h 50 min after the start. The rebuilt slice is not the
+slice of run slice-6: its synthesized netlist is the same, but its placement
+and hand-off LEF differ (obstructions 1.147 to 103.523 by 0 to 65.267 um,
+against 1.177 to 103.475 by 0 to 65.075 um), so it has to pass its own
+sign-off again in this run. The top was synthesized with the flow's new
+register names, placed (21 min in global placement) and given its clock tree
+(15 min; design area 63,076 um2, slices included, 54% of the core as the flow
+counts it), and was in global routing when this record was written. The run continues from its saved
+stages; it has no result yet.

@@ -4,7 +4,7 @@ patience = 4
 
 # hand-off views of the routed slice; early checks may point at the placed slice's views
 # variant: the routed top as the flow left it (base) or after its timing ECO (eco, make top-eco); base is the one
-# signed off in full (run top-5): the ECO of run top-6 mended LVS and the slice LEF but lost setup and slew
+# with a full sign-off run (run top-5): the ECO of run top-6 mended LVS and the slice LEF but lost setup and slew
 [vars]
 slice_views = "build/rat_slice/handoff_eco"
 variant = "base"

@@ -60,11 +60,11 @@ the four-state reset check with its bad case.
 | target | what it does |
 |---|---|
 | `make ci` | the checks above, about 27 minutes on 15 cores |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the project's own checks; resumes from the last saved stage |
 | `make bench` | function checks of both levels |
 | `make model` | the two Murphi models (rumur from Debian), about 12 minutes |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-eco`, `slice-abstract` | the slice flow, stage by stage, its timing ECO and its hand-off views |
-| `make top-place`, `top-cts`, `top-route`, `top-finish`, `top-eco`, `top-stage-report`, `top-picture` | the top flow, its scripted ECO on the routed database and its reports; `SLICE_VIEWS` names the slice views it reads |
+| `make top-place`, `top-cts`, `top-route`, `top-finish`, `top-eco`, `top-eco-route`, `top-stage-report`, `top-picture` | the top flow, its scripted ECO on the routed database and its reports; `SLICE_VIEWS` names the slice views it reads |
 | `make slice-check`, `make slice-check-case` | the slice's floorplan and scan targets, and the bad case that must fail them |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-case` | scan shift simulation of the final netlists through every chain, and its bad netlists |
 | `make flat-timing`, `flat-clock`, `cells-vt`, `cells-utilization`, `flat-cases` | flat timing and clock arrivals across the hierarchy in OpenSTA, SLVT share, utilization, and their bad cases |
@@ -126,16 +126,33 @@ passes all 42 chains of the routed netlist.
 
 `make top-eco` is the scripted ECO for these misses on the routed database:
 it reads the routed DEF with the hand-off LEF, splits the slow clock branches,
-repairs slew, setup (by sizing) and hold, and moves the cells out of the rows
-within 2 um of the slices. Its result has not been signed off. The floorplan
-now starts the rows 2.16 um from the slices, so that a rebuilt top has no
-rails outside the core grid's reach; that floorplan has not been run.
+repairs slew, setup (by sizing) and hold, moves the cells out of the rows
+within 2 um of the slices, and routes every signal net again from the kept
+guides (`make top-eco-route` restarts that step from the saved database).
+Its result (run top-6) is routed clean and has a GDS, and a partial sign-off
+run found LVS and the slice LEF mended, but setup worse (-234.3 ps, 52
+endpoints, one pool-to-slice net now at 894 ps of slew), hold -23.6 ps, 301
+pins over the slew limit, and the IR analysis stopped on cells whose supply
+pins the DEF read had left on no net (now connected by
+`flow/common/supply_connect.tcl`, not rerun). Its clock split brought flat
+insertion to 613.4 ps and skew to 143.1 ps. The routed top of run top-5
+therefore stays the variant that `signoff/rat_top.toml` judges (`variant`).
 
-`make signoff` has not been run from a clean checkout: the slice alone takes
-about three hours to its ECO, and the top about six more (its clock tree 1.5
-h, global route 1.2 h and detailed route 2.3 h on twelve threads, run top-4
-and top-5), about nine hours in all. It does not yet run the top's
-ECO.
+Two fixes for a rebuilt top are in the flow but not yet in a routed top: the
+top's synthesis now maps the unpacked arrays to flops before memory widening
+(`flow/rat_top/canonicalize.tcl`), so that every flop keeps its RTL name; the
+rtl check passed on that synthesized netlist alone (7 of 7 items, see
+`runs/top_route.rst`). The floorplan starts the rows 2.16 um from the slices
+and is made with the hand-off views.
+
+`make signoff` rebuilds both levels from a clean checkout and signs them off.
+It takes longer than a working session (slice about three hours to its
+views, top about five to GDS, sign-off about 1.5 hours each), so every stage
+is a file target of the flow or is skipped once its output exists, and a
+stopped run resumes from the last stage it saved. A run from a clean clone
+(run top-7) is under way: the slice was rebuilt to its ECO and hand-off
+views, and the top had passed its clock tree and was in global routing when
+this record was written. It has no result yet.
 
 Open items stand in `signoff/pending`, each with its figure. The B0 revision
 and the hand-off views of either revision are not built.
