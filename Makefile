@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model bench xcheck ci signoff signoff-builds clean
+.PHONY: all model bench xcheck ci signoff clean
 
 all: slice-place top-place
 
@@ -32,26 +32,43 @@ ci:
 	bash .ci/checks.sh
 
 # every level from a clean checkout to GDS, the sign-off command on both levels
-# with the figures recorded in runs/signoff.csv, and the project's own checks; a failing step doesn't stop the ones
-# after it, and the target fails at the end. The top's ECO (make top-eco) is not part of it: its result (run
-# top-6) lost setup and slew against the routed top. The whole takes longer than nine hours, so every stage is a file target
-# of the flow or is skipped once its output exists: a run that is stopped resumes from the last stage it saved.
+# with the figures recorded in runs/signoff.csv, and the project's own checks; a failing check doesn't stop the others,
+# and the target fails at the end, naming each one that failed. The top's ECO (make top-eco) is not part of it: its
+# result (run top-6) lost setup and slew against the routed top. The whole takes longer than nine hours, so every stage
+# is a file target of the flow or is skipped once its output exists: a run that is stopped resumes from the last stage
+# it saved. The slice's sign-off runs beside the top's build, and the own checks beside the top's sign-off; the two
+# sign-off runs, which both write runs/signoff.csv, run one after the other. Builds run one stage at a time (-j1).
 SIGNOFF_VIEWS = $(CURDIR)/build/rat_slice/handoff_eco
+SIGNOFF_SLICE_CORES ?= 6
+SIGNOFF_STATUS = build/signoff/status
 
-signoff: signoff-builds
-	status=0; \
-	signoff run signoff/rat_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/rat_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+.PHONY: signoff-steps signoff-slice-builds signoff-slice-run signoff-top-builds signoff-top-run signoff-own
 
-signoff-builds:
-	$(SLICE_FLOW) route
-	test -f $(SLICE_RESULTS)/6_final.gds || $(MAKE) slice-final
-	test -f $(SLICE_ECO_RESULTS)/6_final.gds || $(MAKE) slice-eco
-	test -f $(SIGNOFF_VIEWS)/rat_slice_typical.lib || $(MAKE) slice-abstract
-	$(MAKE) top-route-resume SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
-	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) top-finish SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j 3 signoff-steps
+	@failed=$$(ls $(SIGNOFF_STATUS)); if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
+
+signoff-steps: signoff-slice-run signoff-top-run signoff-own
+
+signoff-slice-builds:
+	$(SLICE_FLOW) -j1 route
+	test -f $(SLICE_RESULTS)/6_final.gds || $(MAKE) -j1 slice-final
+	test -f $(SLICE_ECO_RESULTS)/6_final.gds || $(MAKE) -j1 slice-eco
+	test -f $(SIGNOFF_VIEWS)/rat_slice_typical.lib || $(MAKE) -j1 slice-abstract
+
+signoff-slice-run: signoff-slice-builds
+	signoff run signoff/rat_slice.toml -j $(SIGNOFF_SLICE_CORES) --record || touch $(SIGNOFF_STATUS)/rat_slice
+
+signoff-top-builds: signoff-slice-builds
+	$(MAKE) -j1 top-route-resume SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) -j1 top-finish SLICE_VIEWS=$(SIGNOFF_VIEWS) TOP_CORES=12
+
+signoff-top-run: signoff-top-builds signoff-slice-run
+	signoff run signoff/rat_top.toml -j $(SIGNOFF_CORES) --record || touch $(SIGNOFF_STATUS)/rat_top
+
+signoff-own: signoff-top-builds
+	for check in $(OWN_CHECKS); do $(MAKE) -j1 $$check || touch $(SIGNOFF_STATUS)/$$check; done
 
 clean:
 	rm -rf build/*
