@@ -321,8 +321,18 @@ The project's own checks on the ECO's result (``make flat-timing`` with
 The clock branch split took the latest arrival from 706.1 to 613.4 ps and the
 skew from 242.7 to 143.1 ps, still over 600 and 100 ps. The full reroute lost
 what the sizing gained: the ECO's estimate of -15.3 ps was made on run top-5's
-wires, and the new wires of the pool-to-slice nets came out longer. Why the
-router took that net so far has not been analysed. The routed top of run
+wires, and the new wires of the pool-to-slice nets came out longer. The
+worst net, ``net22593`` (``place22604`` at x = 264 um to three gates at
+x = 121 to 156 um, all at y = 178 um), was read from both databases by
+script: in run top-5 its 33 route guides lie on M1 to M4 within 10 um of the
+row, while the ECO's incremental global route gave it 447 guides on M1 to M7
+that reach down to y = 132 um, and the detailed route follows them (its
+bounding box spans 133 to 178 um in y). The detour is the ECO's global
+route's, not the detailed router's. One of its sinks, ``_071754_``, was moved
+by the ECO's legalisation (0.54 um in y), so the incremental global route
+routed the net again, through the spine's centre where the ECO's sizing had
+added cells; that congestion as the reason for the detour is a reading, not
+a measured fact (the congestion map of the ECO's global route was not read). The routed top of run
 top-5 (base) stays the variant that the sign-off configuration judges, and
 ``make signoff`` leaves the ECO out. The ECO's picture is ``rat_top_eco.png``.
 
@@ -345,5 +355,15 @@ against 1.177 to 103.475 by 0 to 65.075 um), so it has to pass its own
 sign-off again in this run. The top was synthesized with the flow's new
 register names, placed (21 min in global placement) and given its clock tree
 (15 min; design area 63,076 um2, slices included, 54% of the core as the flow
-counts it), and was in global routing when this record was written. The run continues from its saved
-stages; it has no result yet.
+counts it), and was in global routing when the first session of the run
+ended. The run was resumed from its saved stages at commit bfe03c8, whose
+``make signoff`` runs the slice's sign-off beside the top's build; the top's
+global routing started again from its clock tree.
+
+The rebuilt slice's sign-off (``signoff run signoff/rat_slice.toml -j 6
+--record`` inside ``make signoff``, 2,141 s) reads SIGNOFF PASS: 26 checks
+passed; lock, frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable (the clone has no lock beside it, so nothing was compared with
+it). Its figures: setup slack +8.0 ps at the slow corner, hold +10.1 ps at
+the fast corner, 9,176 timed endpoints, cell area 2,952.68 um2, 13.48 mW,
+IR drop 0.41% (2.86 mV), wire length 263,692 um.
