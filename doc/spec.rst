@@ -707,16 +707,20 @@ rows.
 The built slice is 104.5 x 65.9 um at 48 map names, so the die is wider and
 taller than planned. A spine of 78 um left global routing with 8,797
 overflows on its horizontal layers, where about 3,400 nets cross the die's
-centre (run top-2), and the spine was made 104 um tall. The top as built
-(run top-3 and later) measures 466.1 x 256.0 um (119,310 um2), with channels
-of 11.7 um and I/O strips of 8.9 um.
+centre (run top-2), and the spine was made 104 um tall. The top built so
+(runs top-3 to top-6) measured 466.1 x 256.0 um (119,310 um2), with channels
+of 11.7 um and I/O strips of 8.9 um. Rebuilt from a clean checkout (run
+top-7), its first global route left 102 overflows, all horizontal, in the
+spine's centre on the columns of the core grid's M5 straps, and the spine was
+made 116 um tall: by the floorplan script's arithmetic the die becomes
+466.1 x 268.4 um (125,100 um2); run top-8 is the first top built at that size.
 
 ==================  ===========================================================
 Item                Plan
 ==================  ===========================================================
-outline             about 440 x 220 um (466.1 x 256.0 um as built)
+outline             about 440 x 220 um (466.1 x 268.4 um from run top-8)
 channels            12 um between the slices of a row
-spine               about 78 um between the rows (104 um as built), with
+spine               about 78 um between the rows (116 um from run top-8), with
                     steering and free-lane merge beside each slice's pin
                     edge, output mux chain to the
                     output queues under the north channels, pool and controller

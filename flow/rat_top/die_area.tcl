@@ -15,11 +15,14 @@ set side 5.4
 set core_width [expr {ceil((3 * $step + $slice_width + 2 * $side) / $grid) * $grid}]
 
 # rows
-# two slice rows around a 104 um spine, with a 9 um I/O strip at the north and south edges
+# two slice rows around a 116 um spine, with a 9 um I/O strip at the north and south edges
 # a 78 um spine left global routing 8,797 overflows on M2, M4 and M6 at its centre (run top-2), where about
-# 3,400 nets cross, so the spine is a third taller
+# 3,400 nets cross, so the spine was made a third taller (104 um); at 104 um the rebuilt top's first global route
+# left 102 overflows (M4 43, M6 28, M2 17), all horizontal, at x = 196 to 228 um in the spine's centre on the
+# columns of the core grid's M5 straps, whose via stacks take M4 tracks (run top-7), so the spine is 116 um,
+# 11.5% more horizontal tracks across the centre; flow/rat_top/macros.tcl uses the same figure
 set row 0.27
-set spine 104.0
+set spine 116.0
 set core_height [expr {ceil((2 * $slice_height + $spine + 2 * 9.0) / (2 * $row)) * 2 * $row}]
 
 # die with a margin of 20 sites and 4 rows

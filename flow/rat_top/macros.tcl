@@ -31,7 +31,8 @@ set west [expr {ceil(($core_xl + ($core_xu - $core_xl - $span) / 2) / $grid) * $
 # rows
 # the spine between the rows carries the horizontal buses on M2, M4 and M6, the rest of the core height makes the two I/O strips
 set row 0.27
-set spine 104.0
+# 116 um, the figure that flow/rat_top/die_area.tcl sizes the core by (run top-7 left 102 overflows at 104 um)
+set spine 116.0
 set strip [expr {($core_yu - $core_yl - 2 * $height - $spine) / 2}]
 set south [expr {round(($core_yl + $strip) / $row) * $row}]
 set north [expr {round(($core_yu - $strip - $height) / $row) * $row}]
