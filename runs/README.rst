@@ -154,6 +154,28 @@ figure is the fast corner's.
      - see record
      - see record
      - `top-route`_
+   * - top-7
+     - rat_top, make signoff from a clean clone, 104 um spine; slice rebuilt
+     - slice signed off (PASS); top stopped in global routing
+     - slice +8.0
+     - slice 0
+     - slice +10.1 (FF)
+     - top 102 at the first global route
+     - not routed
+     - see record
+     - see record
+     - `top-route`_
+   * - top-8
+     - rat_top, make signoff from a clean clone, 116 um spine; slice rebuilt
+     - slice signed off (PASS); top globally routed, in detailed routing
+     - -18.4 (top, global-route estimate, SS); slice +8.0
+     - -56.9 (top, estimate)
+     - +10.0 (top, estimate, after 1,293 hold buffers); slice +10.1 (FF)
+     - 0
+     - not routed
+     - see record
+     - 125,099 (top die)
+     - `top-route`_
 
 .. _slice-placement: slice_placement.rst
 .. _slice-route: slice_route.rst

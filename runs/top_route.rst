@@ -367,3 +367,76 @@ applicable (the clone has no lock beside it, so nothing was compared with
 it). Its figures: setup slack +8.0 ps at the slow corner, hold +10.1 ps at
 the fast corner, 9,176 timed endpoints, cell area 2,952.68 um2, 13.48 mW,
 IR drop 0.41% (2.86 mV), wire length 263,692 um.
+
+The top's first global route in the resumed run took 2,005 s and ended with
+102 overflows (M2 17, M3 3, M4 43, M5 6, M6 28, M7 5), against one in run
+top-4, with a wire length of 1,631,903 um against 1,559,892 um. The
+incremental global route after the flow's repair_design then ran for over
+55 minutes (19 s in run top-4), and the run was stopped there; no database of
+the global route was saved. The congestion reports (``congestion.rpt`` and
+its iteration-5 and -10 copies) put every overflow on horizontal edges in the
+spine's centre, x = 196 to 228 um, y = 70 to 180 um, on the columns of the
+core grid's M5 straps (x = 206.5, 217.3 and 228.1 um, 10.8 um apart), where
+the gcells hold 13 to 22 horizontal tracks against about 24 elsewhere: the
+straps' via stacks down to the rails take M4 tracks. Run top-4's
+iteration-5 report showed the same columns, so the spine's horizontal cut was
+already at its capacity; the rebuilt top's larger netlist (55,601 cells
+synthesized against 54,901, 4% more area, from the synthesis that keeps
+register names) tipped it over. Placement density in the centre
+bins read 30 to 39% in both runs, so spreading the cells would not lower the
+demand across the cut, and signals cannot go above M7. The spine was made
+116 um tall (commit 3f9df82), 11.5% more horizontal tracks across the
+centre.
+
+Run top-8
+---------
+
+Run top-8 is ``make signoff`` from a clean clone of the repository at commit
+3f9df82 (spine 116 um) on a new machine, whose build folder started empty:
+the databases of runs top-5 to top-7 are gone with the old machine, so the
+slice is rebuilt again before the top. The clone sits beside the locked
+limits, so this run's sign-off compares them.
+
+The slice was rebuilt on four threads (detailed routing 40 minutes; ECO and
+hand-off views about 70 minutes after the start) and its sign-off (``signoff
+run signoff/rat_slice.toml -j 6 --record`` inside ``make signoff``, 1,067 s)
+reads SIGNOFF PASS: 27 checks passed, the lock among them; frozen, antenna,
+rebuilt, levels, goals, faults and record not applicable. Its figures are
+those of run top-7's rebuild (setup +8.0 ps at the slow corner, hold
++10.1 ps at the fast corner, 9,176 endpoints, 13.48 mW), so the rebuild
+repeats at a fixed thread count. The lines are in ``signoff_rat_slice.txt``
+and the figures in ``signoff.csv``.
+
+The top's floorplan logged a die of 466.128 x 268.380 um (125,099 um2), core
+1.080 to 465.048 by 1.080 to 267.300 um, channels 11.664 um, spine 116.1 um
+and I/O strips of 9.18 um. Stage times on twelve threads: synthesis 3 min
+50 s, global placement 8 min 54 s, clock tree 6 min 19 s, global routing
+22 min 26 s. The first global route took 185 s (2,005 s in run top-7) and
+ended with no overflow after five of its extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1976190        605877           30.66%             0 /  0 /  0
+    M3             2537919        525708           20.71%             0 /  0 /  0
+    M4             1918841        573415           29.88%             0 /  0 /  0
+    M5             1886551        282480           14.97%             0 /  0 /  0
+    M6             1244963        289847           23.28%             0 /  0 /  0
+    M7             1581343        117296            7.42%             0 /  0 /  0
+    Total         11145807       2394623           21.48%             0 /  0 /  0
+    Total wirelength: 1531216 um
+
+The repair at global routing inserted 39 slew buffers (33 nets), then left
+setup at -18.4 ps at one endpoint, ``u_pool.double_free`` from
+``u_free.lane_valid[12]`` (TNS -56.9 ps in the stage report), and put in
+1,293 hold buffers for 455 endpoints, ending at +10.0 ps in its own estimate;
+its incremental global route took 5 s. The stage report lists three output
+pins over the slew limit by up to 16.6 ps. These are global-route
+estimates, not sign-off figures.
+
+Detailed routing started at 16:15 on twelve threads, at 27.6 GB peak. At
+50% of its first iteration it stood at 26,114 violations (run top-4's
+attempt had 7,117 at 20%); the stop of this session ends it there, so run
+top-8 has no routed top. ``make signoff`` in the same clone resumes from
+the saved global route. The picture of the global-routing database is
+``rat_top_grt8.png``.
+
+.. image:: rat_top_grt8.png

@@ -38,7 +38,7 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | slice clock insertion and skew | 200 ps and 25 ps planned | 175.6 to 216.2 ps, spread 40.6 ps (SS) | slice-6 |
 | slice power, IR drop | 1% drop | 13.5 mW, 0.41% | slice-6 sign-off |
 | slice DRC and LVS | clean | pass | slice-6 sign-off |
-| top outline | about 2:1, channels at most 12 um | 466.1 x 256.0 um (119,310 um2), channels 11.7 um | top-3 |
+| top outline | about 2:1, channels at most 12 um | 466.1 x 256.0 um (119,310 um2), channels 11.7 um; 466.1 x 268.4 um (125,099 um2) with the 116 um spine | top-3, top-8 floorplan |
 | top cells (planned 17,000) | 34,000 in the limits | 54,901 synthesized; size check passes | top sign-off, size check |
 | SLVT share | at most 25% | 0% (LVT only) | slice-6, top-5 |
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 443 | slice-6, scan shift check |
@@ -146,13 +146,20 @@ rtl check passed on that synthesized netlist alone (7 of 7 items, see
 and is made with the hand-off views.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off.
-It takes longer than a working session (slice about three hours to its
-views, top about five to GDS, sign-off about 1.5 hours each), so every stage
-is a file target of the flow or is skipped once its output exists, and a
-stopped run resumes from the last stage it saved. A run from a clean clone
-(run top-7) is under way: the slice was rebuilt to its ECO and hand-off
-views, and the top had passed its clock tree and was in global routing when
-this record was written. It has no result yet.
+It takes longer than a working session, so every stage is a file target of
+the flow or is skipped once its output exists, and a stopped run resumes from
+the last stage it saved. In run top-8 the slice (four threads) reached its
+hand-off views in about 70 minutes and its sign-off (six) took 18 minutes,
+and the top (twelve) reached its global route about 50 minutes later; the top's detailed
+routing took 2 h 20 min in run top-5. Run top-7 (a clean clone) rebuilt the
+slice, which passed its sign-off, but its top, with a 104 um spine, left 102
+overflows at the first global route in the spine's centre and was stopped.
+With the spine at 116 um (run top-8, a clean clone on a new machine) the
+rebuilt slice passed its sign-off again with the same figures, and the top's
+global route ended with no overflow and an estimated setup slack of
+-18.4 ps; its detailed routing was under way, with no result, when this
+record was written. The top's figures in the table above are still those of
+runs top-3 to top-5 (104 um spine).
 
 Open items stand in `signoff/pending`, each with its figure. The B0 revision
 and the hand-off views of either revision are not built.
