@@ -432,10 +432,11 @@ its incremental global route took 5 s. The stage report lists three output
 pins over the slew limit by up to 16.6 ps. These are global-route
 estimates, not sign-off figures.
 
-Detailed routing started at 16:15 on twelve threads, at 27.6 GB peak. At
-50% of its first iteration it stood at 26,114 violations (run top-4's
-attempt had 7,117 at 20%); the stop of this session ends it there, so run
-top-8 has no routed top. ``make signoff`` in the same clone resumes from
+Detailed routing started at 16:15 on twelve threads. Its violations after
+each iteration: 37,626 (iteration 0, 15 min 45 s), 10,669 (iteration 1,
+20 min) and 8,879 (iteration 2, 11 min), at 29.4 GB peak; the violation types
+were not read. The stop of this session ends it in its fourth iteration, so
+run top-8 has no routed top; ``make signoff`` in the same clone resumes from
 the saved global route. The picture of the global-routing database is
 ``rat_top_grt8.png``.
 
