@@ -441,3 +441,31 @@ the saved global route. The picture of the global-routing database is
 ``rat_top_grt8.png``.
 
 .. image:: rat_top_grt8.png
+
+Run top-9
+---------
+
+Run top-9 is ``make signoff`` from a clean clone at commit 73da732 (the same
+design and flow files as run top-8) on another new machine whose build folder
+started empty, again beside the locked limits. It was started at 17:35.
+
+The slice was rebuilt on four threads, and its sign-off again reads SIGNOFF
+PASS with 27 checks passed and the same figures: the ``--record`` run left
+``signoff.csv`` unchanged. The top's floorplan, placement, clock tree and
+global route repeat run top-8 on twelve threads: the same die, a first
+global route with no overflow and 1,531,216 um of wire, 39 slew buffers, six
+setup endpoints handed to the repair, which could not close them all, and
+1,293 hold buffers for 455 endpoints.
+
+The clock-tree stage report's worst setup, -338.5 ps in both runs, was read
+in this run. Its path ends at the output port ``dec_thread_hold[2]``,
+launched 490 ps into the tree and captured with no clock network delay
+against the port's 625 ps output delay, although the constraints that the
+flow wrote at this stage (``4_cts.sdc``) refer the port to the clock pin of
+``gen_output[1].u_output.side1[35]``. The project's own stage report of the
+same database (``make top-stage-report TOP_STAGE=4_1_cts``, one corner a
+session, constraints read with the tree built) reads worst setup -15.4 ps
+(TNS -27.6 ps) and hold +12.8 ps at the slow corner, and setup +132.6 ps and
+hold +6.9 ps at the fast corner; no path near -338.5 ps is in it. So the
+-338.5 ps belongs to the flow's own report session, which leaves the
+reference pin's clock arrival out; why it does was not looked into.
