@@ -176,6 +176,17 @@ figure is the fast corner's.
      - see record
      - 125,099 (top die)
      - `top-route`_
+   * - top-9
+     - rat_top, make signoff from a clean clone, 116 um spine; slice rebuilt
+     - slice signed off (PASS); top routed (0 violations), GDS, SIGNOFF FAIL
+     - -98.3 (top, SS func); slice +8.0
+     - -318.1 (top sign-off), -362.4 (flat)
+     - -1.8 (top, FF); slice +10.1 (FF)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - see record
+     - 125,099 (top die)
+     - `top-route`_
 
 .. _slice-placement: slice_placement.rst
 .. _slice-route: slice_route.rst

@@ -15,16 +15,16 @@ rat_slice,timed_endpoints,9176
 rat_slice,wire_length_um,263692
 rat_top,bench_rename_latency_max,4
 rat_top,bench_renamed_per_cycle,8
-rat_top,cell_area_um2,7914.56
-rat_top,core_area_um2,117755
-rat_top,die_area_um2,119310
-rat_top,excepted_endpoints,496
+rat_top,cell_area_um2,7918.63
+rat_top,core_area_um2,123518
+rat_top,die_area_um2,125099
+rat_top,excepted_endpoints,472
 rat_top,exceptions,16
-rat_top,hold_slack_ns,-0.018514
+rat_top,hold_slack_ns,-0.00182
 rat_top,max_delays_ns,1.25
 rat_top,period_ns,1.25
-rat_top,power_mw,137.508
-rat_top,setup_slack_ns,-0.08929
-rat_top,synth_cells,54901
-rat_top,timed_endpoints,22956
-rat_top,wire_length_um,1.40625e+06
+rat_top,power_mw,137.139
+rat_top,setup_slack_ns,-0.098331
+rat_top,synth_cells,55593
+rat_top,timed_endpoints,22776
+rat_top,wire_length_um,1.38954e+06

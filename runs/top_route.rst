@@ -469,3 +469,81 @@ session, constraints read with the tree built) reads worst setup -15.4 ps
 hold +6.9 ps at the fast corner; no path near -338.5 ps is in it. So the
 -338.5 ps belongs to the flow's own report session, which leaves the
 reference pin's clock arrival out; why it does was not looked into.
+
+Detailed routing (twelve threads, 52 min in all, 28.9 GB peak) repeated run
+top-8's first three iterations and then ended clean::
+
+    iteration   0       1       2      3    4   5
+    violations  37626   10669   8879   306  20  0
+    minutes     15.2    18.9    9.9    4.8  1.0 0.1
+
+After iteration 2, the violations were end-of-line keep-out (4,140 on M2,
+551 on M3, 547 on M4), end-of-line spacing (1,009 on M2), shorts (726 on
+M2, 201 on M3, 125 on M4), metal spacing (493 on M3, 232 on M2) and cut
+spacing (169 on V3, 91 on V4), all of the kinds the router's later
+iterations repair on this kit; 306 were left after iteration 3 and 20 after
+iteration 4 (M2 and M3 only). The routed wire length is 1,389,535 um with
+984,218 vias and no wire above M7.
+
+The flow then filled and merged the GDS (``top-finish``). The picture of
+the final database replaces the one of run top-5 in ``rat_top_final.png``
+(``make top-picture TOP_PICTURE=pic/rat_top_final.png
+TOP_PICTURE_STAGE=6_final``, run in the clone).
+
+.. image:: rat_top_final.png
+
+The sign-off (``signoff run signoff/rat_top.toml -j 8 --record``, 2,522 s,
+with the project's own checks beside it) reads SIGNOFF FAIL: 22 checks
+passed, DRC, routing, equiv, gatesim, crossings, mutants and power
+(137.1 mW) among them; lines in ``signoff_rat_top.txt``, figures in
+``signoff.csv``. What failed or stayed open:
+
+- rtl, macros and lvs failed only on their pending rows: nothing failed
+  under ``rat_top:rtl:*`` (the synthesis that keeps register names),
+  ``rat_top:macros:lef/rat_slice`` and ``rat_top:lvs:shorts`` (the
+  floorplan with the hand-off views). The rows were removed.
+- slack: setup -98.3 ps at the slow corner in functional mode, 22 of 10,947
+  endpoints, -318.1 ps in all. The worst is ``u_pool.double_free`` from
+  ``u_free.lane_valid[12]``: 19 levels of the pool's double-free compare,
+  launched at 522 ps into the tree and captured at 445 ps, so the clock
+  takes 77 ps of it. Next come a slice input (``gen_slice[0]`` ``rn_dst_tag[6]``
+  from the decode queue, -48.4 ps), two clock-gate enables of the first
+  output queue from ``ren_ready[0]`` (-17.4 and -16.5 ps) and another slice
+  input (-16.1 ps). The repair at global route estimated -18.4 ps; as in run
+  top-5 (-89.3 ps), the routed wires came out slower than the estimate.
+  Hold: -1.8 ps at the fast corner in both modes, one endpoint
+  (``gen_output[1].u_output.gen_entry[1].payload[121]``), against -18.5 ps
+  at 49 endpoints in run top-5.
+- electrical: 70 pins over the slew limit at the slow corner (worst
+  ``place28127/Y``, 366 ps against 320 ps), 10 at the typical and 16 at the
+  fast corner (the SE pins of two clock gates of the second output queue,
+  up to 337 ps); run top-5 had 145, up to 541 ps.
+- clocks: port skew 74.1 ps at the slow corner (70.4 and 69.0 ps at the
+  typical and fast corners) against 62.5 ps, 98 of 1,143 port registers
+  over; run top-5 had 181 ps.
+- ir: 3.32% on VDD and 3.41% on VSS against 2%, both 2.4 to 2.7 um above the
+  upper edge of the south slice row (y = 76.14 um) at x = 191 um; run top-5
+  had 36.8% and 33.1% in the rows inside the halo, which the floorplan now
+  leaves empty.
+
+The project's own checks in the same ``make signoff``:
+
+- flat timing (``flat_timing.csv``): setup -98.3 ps at the slow corner in
+  functional mode (TNS -362.4 ps, 24 endpoints against the sign-off's 22; the
+  flat sessions time the slices' own registers, where the sign-off stops at
+  the slices' Liberty views), +508.0 ps in shift mode;
+  +175.9 ps and +824.2 ps at the fast corner. Hold -1.8 ps at the fast
+  corner in both modes (one endpoint), +23.5 ps at the slow corner. FAIL.
+- flat clock (``flat_clock.csv``): insertion 471.9 to 591.9 ps at the slow
+  corner, skew 120.0 ps; 316.3 to 418.4 ps at the fast corner, skew
+  102.1 ps. The insertion is within the 600 ps limit, the skew over the
+  100 ps limit at both corners. FAIL.
+- scan shift of the final netlists: 42 of 42 top chains and 4 of 4 slice
+  chains pass, and the three bad cases fail as expected.
+- SLVT share 0%; utilization 12.0% at the top (final cells 8,221.3 um2 and
+  the eight slices 55,098.9 um2 in a 123,517.6 um2 core) and 51.6% in the
+  slice; four-state reset check passes with its bad case failing.
+
+Run top-9 is the first top with the 116 um spine to be routed and signed
+off. No post-route repair was run on it: the setup miss needs both the
+double-free compare's 19 levels and its 77 ps of clock skew addressed.

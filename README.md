@@ -17,8 +17,9 @@ in `doc/interface.rst`.
 
 ![rat_slice after its timing ECO](runs/rat_slice_final.png)
 
-`rat_slice` is signed off (SIGNOFF PASS, run slice-6). `rat_top` is routed
-and has a GDS, and its full sign-off run fails (run top-5). See the status
+`rat_slice` is signed off (SIGNOFF PASS, runs slice-6, top-8 and top-9).
+`rat_top` is routed and has a GDS, and its full sign-off run fails (run
+top-9). See the status
 below and `runs/`.
 
 ## Targets and results
@@ -38,15 +39,15 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | slice clock insertion and skew | 200 ps and 25 ps planned | 175.6 to 216.2 ps, spread 40.6 ps (SS) | slice-6 |
 | slice power, IR drop | 1% drop | 13.5 mW, 0.41% | slice-6 sign-off |
 | slice DRC and LVS | clean | pass | slice-6 sign-off |
-| top outline | about 2:1, channels at most 12 um | 466.1 x 256.0 um (119,310 um2), channels 11.7 um; 466.1 x 268.4 um (125,099 um2) with the 116 um spine | top-3, top-8 floorplan |
-| top cells (planned 17,000) | 34,000 in the limits | 54,901 synthesized; size check passes | top sign-off, size check |
-| SLVT share | at most 25% | 0% (LVT only) | slice-6, top-5 |
+| top outline | about 2:1, channels at most 12 um | 466.1 x 268.4 um (125,099 um2), channels 11.7 um, spine 116 um; 466.1 x 256.0 um (119,310 um2) with the earlier 104 um spine | top-9, top-3 floorplan |
+| top cells (planned 17,000) | 34,000 in the limits | 55,593 synthesized; size check passes | top-9 sign-off, size check |
+| SLVT share | at most 25% | 0% (LVT only) | slice-6, top-9 |
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 443 | slice-6, scan shift check |
-| flat insertion delay, skew | 600 ps, 100 ps | 463.4 to 706.1 ps, skew 242.7 ps at SS (routed top) | top-5, flat clock check |
-| flat setup and hold | 0 | -89.3 ps setup (SS func), -18.5 ps hold (FF) | top-5, flat timing check |
-| top setup and hold, every corner and mode | 0 | -89.3 ps setup (SS), -18.5 ps hold (FF) | top-5 sign-off |
-| top static IR drop | 2% | 36.8% (VDD), 33.1% (VSS), in the rows along the slices' edges | top-5 sign-off |
-| top DRC and LVS | clean | router 0 violations; LVS 5 shorts into slice metal | top-5 sign-off |
+| flat insertion delay, skew | 600 ps, 100 ps | 471.9 to 591.9 ps, skew 120.0 ps at SS; 316.3 to 418.4 ps, skew 102.1 ps at FF (routed top) | top-9, flat clock check |
+| flat setup and hold | 0 | -98.3 ps setup (SS func, TNS -362.4 ps), -1.8 ps hold (FF) | top-9, flat timing check |
+| top setup and hold, every corner and mode | 0 | -98.3 ps setup (SS, 22 endpoints), -1.8 ps hold (FF, 1 endpoint) | top-9 sign-off |
+| top static IR drop | 2% | 3.32% (VDD), 3.41% (VSS), just above the south slice row | top-9 sign-off |
+| top DRC and LVS | clean | router 0 violations; DRC and LVS pass | top-9 sign-off |
 
 ## Building and testing
 
@@ -101,65 +102,50 @@ tree misses two of the plan's own budgets, which the command does not judge:
 its registers' arrivals spread over 40.6 ps against 25 ps, and the latest
 comes 216.2 ps after its clock pin against 200 ps.
 
-`rat_top` is placed, has its clock tree, and is routed with no router
-violations (run top-5: detailed routing of run top-4's global route, 2 h 20
-min on twelve threads). Its GDS holds the eight ECO'd slices. The sign-off
-command ran in full in both modes and fails on setup (-89.3 ps, 61 endpoints),
-hold (-18.5 ps at the fast corner), slew (145 pins, worst 541 ps at five clock
-leaf buffers of one long branch to the north I/O strip), port skew (181 ps),
-static IR drop (36.8%), LVS (5 shorts into slice metal), the slice's LEF
-(the top was floorplanned with the placed slice's abstract) and the rtl
-comparison (the pool's arrays are named by other indices in the synthesized
-netlist). Each miss and its cause is in `signoff/pending` and
-`runs/top_route.rst`, and the run's lines in `runs/signoff_rat_top.txt`. The
-other 22 checks pass, among them DRC, routing, equiv, gatesim, crossings,
-power (137.5 mW) and mutants.
+`rat_top` is routed with no router violations and has a GDS holding the
+eight ECO'd slices (run top-9: `make signoff` from a clean clone, with the
+116 um spine; detailed routing 52 minutes on twelve threads). The sign-off
+command ran in full in both modes and reads SIGNOFF FAIL: 22 checks pass,
+among them DRC, LVS, routing, equiv, gatesim, crossings, power (137.1 mW)
+and mutants, and four stay open, each with its row in `signoff/pending`:
+setup -98.3 ps at the slow corner (22 endpoints; the worst is the pool's
+double-free flag, 19 logic levels with 77 ps of clock skew against it), hold
+-1.8 ps at the fast corner (one endpoint), slew (70 pins at the slow corner,
+worst 366 ps against 320 ps), port skew (74.1 ps against 62.5 ps) and static
+IR drop (3.32% on VDD and 3.41% on VSS against 2%, just above the south
+slice row). The rtl, macros and lvs checks failed only on three pending rows
+under which nothing failed any more (register names, the slice's LEF and the
+LVS shorts of run top-5); those rows are removed. The run's lines are in
+`runs/signoff_rat_top.txt` and its record in `runs/top_route.rst`.
 
-The project's own checks on the routed top (run top-5) agree: flat setup
--89.3 ps at the slow corner (TNS -694.6 ps, with paths from the pool into the
-slices' registers at -51.9 ps that the slice's Liberty view folds in), flat
-hold -18.5 ps at the fast corner, and flat clock insertion 463.4 to 706.1 ps
-with 242.7 ps of skew at the slow corner, both over their limits at the
-output queue registers on the slow north-strip branch; the slices' registers
-arrive at 473.0 to 538.7 ps. SLVT share is 0%, and the scan shift simulation
-passes all 42 chains of the routed netlist.
+The project's own checks on the routed top (run top-9) agree: flat setup
+-98.3 ps at the slow corner (TNS -362.4 ps), flat hold -1.8 ps at the fast
+corner, and flat clock insertion 471.9 to 591.9 ps at the slow corner, within
+the 600 ps limit, with 120.0 ps of skew, over the 100 ps limit (102.1 ps at
+the fast corner). SLVT share is 0%, utilization 12.0% at the top and 51.6% in
+the slice, the scan shift simulation passes all 42 top chains and the four
+slice chains, and the four-state reset check passes.
 
-`make top-eco` is the scripted ECO for these misses on the routed database:
-it reads the routed DEF with the hand-off LEF, splits the slow clock branches,
-repairs slew, setup (by sizing) and hold, moves the cells out of the rows
-within 2 um of the slices, and routes every signal net again from the kept
-guides (`make top-eco-route` restarts that step from the saved database).
-Its result (run top-6) is routed clean and has a GDS, and a partial sign-off
-run found LVS and the slice LEF mended, but setup worse (-234.3 ps, 52
-endpoints, one pool-to-slice net now at 894 ps of slew), hold -23.6 ps, 301
-pins over the slew limit, and the IR analysis stopped on cells whose supply
-pins the DEF read had left on no net (now connected by
-`flow/common/supply_connect.tcl`, not rerun). Its clock split brought flat
-insertion to 613.4 ps and skew to 143.1 ps. The routed top of run top-5
-therefore stays the variant that `signoff/rat_top.toml` judges (`variant`).
-
-Two fixes for a rebuilt top are in the flow but not yet in a routed top: the
-top's synthesis now maps the unpacked arrays to flops before memory widening
-(`flow/rat_top/canonicalize.tcl`), so that every flop keeps its RTL name; the
-rtl check passed on that synthesized netlist alone (7 of 7 items, see
-`runs/top_route.rst`). The floorplan starts the rows 2.16 um from the slices
-and is made with the hand-off views.
+`make top-eco` is the scripted ECO for run top-5's misses on the routed
+database: it reads the routed DEF with the hand-off LEF, splits the slow
+clock branches, repairs slew, setup (by sizing) and hold, moves the cells out
+of the rows within 2 um of the slices, and routes every signal net again
+from the kept guides (`make top-eco-route` restarts that step from the saved
+database). Its result (run top-6, 104 um spine) came out worse in setup
+(-234.3 ps) and slew (301 pins) after its full reroute, so it is not part of
+`make signoff` and has not been run on run top-9's top.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off.
-It takes longer than a working session, so every stage is a file target of
-the flow or is skipped once its output exists, and a stopped run resumes from
-the last stage it saved. In run top-8 the slice (four threads) reached its
-hand-off views in about 70 minutes and its sign-off (six) took 18 minutes,
-and the top (twelve) reached its global route about 50 minutes later; the top's detailed
-routing took 2 h 20 min in run top-5. Run top-7 (a clean clone) rebuilt the
-slice, which passed its sign-off, but its top, with a 104 um spine, left 102
-overflows at the first global route in the spine's centre and was stopped.
-With the spine at 116 um (run top-8, a clean clone on a new machine) the
-rebuilt slice passed its sign-off again with the same figures, and the top's
-global route ended with no overflow and an estimated setup slack of
--18.4 ps; its detailed routing was under way, with no result, when this
-record was written. The top's figures in the table above are still those of
-runs top-3 to top-5 (104 um spine).
+It takes longer than a working session on a machine without its build
+cache, so every stage is a file target of the flow or is skipped once its
+output exists, and a stopped run resumes from the last stage it saved. In
+run top-9 it took 3 h 35 min: the slice (four threads) reached its hand-off
+views in 68 minutes and its sign-off (six) took about 15 minutes beside the
+top's build; the top (twelve) saved its global route 40 minutes after the
+slice's views, detailed routing took 52 minutes, and the top's
+sign-off 42 minutes, with the project's own checks beside it. The slice's
+figures repeat exactly from run to run at its fixed thread count (runs
+top-7, top-8 and top-9).
 
 Open items stand in `signoff/pending`, each with its figure. The B0 revision
 and the hand-off views of either revision are not built.
