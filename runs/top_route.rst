@@ -505,8 +505,11 @@ passed, DRC, routing, equiv, gatesim, crossings, mutants and power
 - slack: setup -98.3 ps at the slow corner in functional mode, 22 of 10,947
   endpoints, -318.1 ps in all. The worst is ``u_pool.double_free`` from
   ``u_free.lane_valid[12]``: 19 levels of the pool's double-free compare,
-  launched at 522 ps into the tree and captured at 445 ps, so the clock
-  takes 77 ps of it. Next come a slice input (``gen_slice[0]`` ``rn_dst_tag[6]``
+  launched at 522.5 ps into the tree (late) and captured at 445.2 ps
+  (early), with 24.7 ps of common-path pessimism credited back, so the clock
+  costs it 52.6 ps. The two registers' late arrivals differ by only 12.7 ps
+  (flat session, ``arrivals.csv``); the rest is the 5% timing derate on two
+  branches that part just below the tree's root. Next come a slice input (``gen_slice[0]`` ``rn_dst_tag[6]``
   from the decode queue, -48.4 ps), two clock-gate enables of the first
   output queue from ``ren_ready[0]`` (-17.4 and -16.5 ps) and another slice
   input (-16.1 ps). The repair at global route estimated -18.4 ps; as in run
@@ -546,4 +549,11 @@ The project's own checks in the same ``make signoff``:
 
 Run top-9 is the first top with the 116 um spine to be routed and signed
 off. No post-route repair was run on it: the setup miss needs both the
-double-free compare's 19 levels and its 77 ps of clock skew addressed.
+double-free compare's 19 levels and the 52.6 ps that the clock costs it
+addressed.
+
+The flat session's arrivals at the slow corner (late, ``arrivals.csv``)
+show where the 120 ps of skew comes from: the second output queue
+(491 to 592 ps) and both decode queues (484 to 589 ps), whose ports are on
+the north edge, arrive latest; the slices' registers arrive at 478 to 536 ps, the
+pool, free lanes, retire and control at 472 to 525 ps.

@@ -109,7 +109,7 @@ command ran in full in both modes and reads SIGNOFF FAIL: 22 checks pass,
 among them DRC, LVS, routing, equiv, gatesim, crossings, power (137.1 mW)
 and mutants, and four stay open, each with its row in `signoff/pending`:
 setup -98.3 ps at the slow corner (22 endpoints; the worst is the pool's
-double-free flag, 19 logic levels with 77 ps of clock skew against it), hold
+double-free flag, 19 logic levels, on which the clock costs 52.6 ps), hold
 -1.8 ps at the fast corner (one endpoint), slew (70 pins at the slow corner,
 worst 366 ps against 320 ps), port skew (74.1 ps against 62.5 ps) and static
 IR drop (3.32% on VDD and 3.41% on VSS against 2%, just above the south
