@@ -178,7 +178,7 @@ figure is the fast corner's.
      - `top-route`_
    * - top-9
      - rat_top, make signoff from a clean clone, 116 um spine; slice rebuilt
-     - slice signed off (PASS); top routed (0 violations), GDS, SIGNOFF FAIL
+     - slice signed off (PASS); top routed (0 violations), GDS, SIGNOFF FAIL, then OPEN with the pending rows updated
      - -98.3 (top, SS func); slice +8.0
      - -318.1 (top sign-off), -362.4 (flat)
      - -1.8 (top, FF); slice +10.1 (FF)

@@ -547,6 +547,12 @@ The project's own checks in the same ``make signoff``:
   the eight slices 55,098.9 um2 in a 123,517.6 um2 core) and 51.6% in the
   slice; four-state reset check passes with its bad case failing.
 
+A second full sign-off of the same database, with the three stale rows
+removed and the others rewritten to this run's figures (commit d6858f1,
+without ``--record``, 2,539 s), reads SIGNOFF OPEN: 26 checks passed, rtl,
+macros and lvs among them, and ir, slack, clocks and electrical open with
+the same items and figures as above. The top is not signed off.
+
 Run top-9 is the first top with the 116 um spine to be routed and signed
 off. No post-route repair was run on it: the setup miss needs both the
 double-free compare's 19 levels and the 52.6 ps that the clock costs it

@@ -18,8 +18,8 @@ in `doc/interface.rst`.
 ![rat_slice after its timing ECO](runs/rat_slice_final.png)
 
 `rat_slice` is signed off (SIGNOFF PASS, runs slice-6, top-8 and top-9).
-`rat_top` is routed and has a GDS, and its full sign-off run fails (run
-top-9). See the status
+`rat_top` is routed and has a GDS; its full sign-off run reads SIGNOFF OPEN
+(run top-9): not signed off, with four checks open on the pending list. See the status
 below and `runs/`.
 
 ## Targets and results
@@ -115,7 +115,9 @@ worst 366 ps against 320 ps), port skew (74.1 ps against 62.5 ps) and static
 IR drop (3.32% on VDD and 3.41% on VSS against 2%, just above the south
 slice row). The rtl, macros and lvs checks failed only on three pending rows
 under which nothing failed any more (register names, the slice's LEF and the
-LVS shorts of run top-5); those rows are removed. The run's lines are in
+LVS shorts of run top-5); those rows are removed, and a second full run of
+the command on the same database reads SIGNOFF OPEN: 26 checks pass, and
+the four above stay open with the same figures. The run's lines are in
 `runs/signoff_rat_top.txt` and its record in `runs/top_route.rst`.
 
 The project's own checks on the routed top (run top-9) agree: flat setup
