@@ -105,9 +105,9 @@ comes 216.2 ps after its clock pin against 200 ps.
 `rat_top` is routed with no router violations and has a GDS holding the
 eight ECO'd slices (run top-9: `make signoff` from a clean clone, with the
 116 um spine; detailed routing 52 minutes on twelve threads). The sign-off
-command ran in full in both modes and reads SIGNOFF FAIL: 22 checks pass,
-among them DRC, LVS, routing, equiv, gatesim, crossings, power (137.1 mW)
-and mutants, and four stay open, each with its row in `signoff/pending`:
+command's first full run in both modes read SIGNOFF FAIL: 22 checks passed,
+among them DRC, routing, equiv, gatesim, crossings, power (137.1 mW) and
+mutants, and four stayed open, each with its row in `signoff/pending`:
 setup -98.3 ps at the slow corner (22 endpoints; the worst is the pool's
 double-free flag, 19 logic levels, on which the clock costs 52.6 ps), hold
 -1.8 ps at the fast corner (one endpoint), slew (70 pins at the slow corner,
@@ -138,8 +138,7 @@ database). Its result (run top-6, 104 um spine) came out worse in setup
 `make signoff` and has not been run on run top-9's top.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off.
-It takes longer than a working session on a machine without its build
-cache, so every stage is a file target of the flow or is skipped once its
+It has taken longer than a working session (runs top-7 and top-8), so every stage is a file target of the flow or is skipped once its
 output exists, and a stopped run resumes from the last stage it saved. In
 run top-9 it took 3 h 35 min: the slice (four threads) reached its hand-off
 views in 68 minutes and its sign-off (six) took about 15 minutes beside the
