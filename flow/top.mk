@@ -78,3 +78,8 @@ top-report:
 	  $(TOP_FLOW) run REPORT_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/rat_top/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report_$$mode || exit 1; \
 	done
+
+# probe, nothing saved: setup at the slow corner before and after a sizing-only repair of a saved routed stage
+top-probe-sizing:
+	$(TOP_FLOW) run CORNERS=slow REPORT_STAGE=$(TOP_STAGE) RUN_SCRIPT=$(CURDIR)/flow/rat_top/probe_sizing.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_STAGE)_probe_sizing

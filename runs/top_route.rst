@@ -563,3 +563,21 @@ show where the 120 ps of skew comes from: the second output queue
 (491 to 592 ps) and both decode queues (484 to 589 ps), whose ports are on
 the north edge, arrive latest; the slices' registers arrive at 478 to 536 ps, the
 pool, free lanes, retire and control at 472 to 525 ps.
+
+Sizing probe
+~~~~~~~~~~~~
+
+To plan a post-route repair that changes no net (and so needs no
+reroute of the kind that undid run top-6's ECO), ``make top-probe-sizing``
+(``flow/rat_top/probe_sizing.tcl``) loaded run top-9's final database at the
+slow corner in functional mode with its extracted parasitics and let
+repair_timing size cells and swap pins only. Its own session found 12
+failing endpoints (the sign-off found 22), worst -98.3 ps at
+``u_pool.double_free``. It sized up 99 cells and swapped pins on two, with
+no area change at the percent level, and ended at -10.4 ps, at
+``u_pool.double_free`` alone; the slice inputs went from -48.4 ps to +2.0 ps.
+Hold in the same session stayed at +13.1 ps. This is an estimate: the routed
+wires keep their parasitics, the wider cells were not legalized and nothing
+was saved. It suggests that a sizing-only ECO with an incremental detailed
+route on the resized cells' pins brings setup close to zero, and that the
+last 10 ps at the double-free flag need the clock or the logic.
