@@ -65,7 +65,7 @@ the four-state reset check with its bad case.
 | `make bench` | function checks of both levels |
 | `make model` | the two Murphi models (rumur from Debian), about 12 minutes |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-eco`, `slice-abstract` | the slice flow, stage by stage, its timing ECO and its hand-off views |
-| `make top-place`, `top-cts`, `top-route`, `top-finish`, `top-eco`, `top-eco-route`, `top-stage-report`, `top-picture` | the top flow, its scripted ECO on the routed database and its reports; `SLICE_VIEWS` names the slice views it reads |
+| `make top-place`, `top-cts`, `top-route`, `top-finish`, `top-eco`, `top-eco-route`, `top-stage-report`, `top-picture`, `top-probe-sizing` | the top flow, its scripted ECO on the routed database, its reports, and a probe of sizing alone on a routed stage (nothing saved); `SLICE_VIEWS` names the slice views it reads |
 | `make slice-check`, `make slice-check-case` | the slice's floorplan and scan targets, and the bad case that must fail them |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-case` | scan shift simulation of the final netlists through every chain, and its bad netlists |
 | `make flat-timing`, `flat-clock`, `cells-vt`, `cells-utilization`, `flat-cases` | flat timing and clock arrivals across the hierarchy in OpenSTA, SLVT share, utilization, and their bad cases |
@@ -135,7 +135,11 @@ of the rows within 2 um of the slices, and routes every signal net again
 from the kept guides (`make top-eco-route` restarts that step from the saved
 database). Its result (run top-6, 104 um spine) came out worse in setup
 (-234.3 ps) and slew (301 pins) after its full reroute, so it is not part of
-`make signoff` and has not been run on run top-9's top.
+`make signoff` and has not been run on run top-9's top. A probe of sizing
+alone on run top-9's routed top (`make top-probe-sizing`, nothing saved)
+took the estimated setup from -98.3 ps to -10.4 ps by sizing up 99 cells,
+without changing a net, with the double-free flag the only endpoint left
+(`runs/top_route.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off.
 It has taken longer than a working session (runs top-7 and top-8), so every stage is a file target of the flow or is skipped once its
