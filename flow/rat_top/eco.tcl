@@ -63,7 +63,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# trunk at twice the width, routed again with the changed nets
+# trunk at three times the width, routed again with the changed nets
 source [file join [file dirname [info script]] eco_clock_trunk.tcl]
 
 # Drivers over the slew limit are sized up a step at a time on their extracted wires, before any estimate replaces
