@@ -16,7 +16,7 @@ SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 SLICE_STAGES := synth floorplan place cts route final
 
-.PHONY: $(addprefix slice-,$(SLICE_STAGES)) slice-eco slice-abstract slice-report slice-stage-report slice-picture slice-check slice-check-case slice-clean
+.PHONY: $(addprefix slice-,$(SLICE_STAGES)) slice-route-probe slice-eco slice-abstract slice-report slice-stage-report slice-picture slice-check slice-check-case slice-clean
 
 slice-synth slice-floorplan slice-place: slice-%:
 	$(SLICE_FLOW) $*
@@ -157,3 +157,16 @@ slice-placed-views: $(SLICE_RESULTS)/3_place.odb
 	  $(SLICE_FLOW) run CORNERS=$$corner TIMING_VIEW=1 VIEW_DIR=$(CURDIR)/$(SLICE_WORK)/views \
 	    RUN_SCRIPT=$(CURDIR)/flow/rat_slice/views_placed.tcl RUN_LOG_NAME_STEM=3_views_$$corner || exit 1; \
 	done
+
+# probe, nothing saved in the flow: the detailed route of the routed slice with one signal net in a hundred unrouted,
+# and whether the other nets keep their wires; PROBE_ARGS adds PROBE_NDR_NETS=auto, or takes PROBE_DB to an extracted
+# copy written by a run with PROBE_EXTRACT=1 (runs/eco_probe.rst)
+PROBE_NAME ?= keep
+PROBE_DIR = $(CURDIR)/$(SLICE_WORK)/probe/$(PROBE_NAME)
+PROBE_ARGS ?=
+
+slice-route-probe: $(SLICE_RESULTS)/5_2_route.odb
+	$(SLICE_FLOW) run PROBE_DB=$(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb PROBE_LAYERS=M2-M6 PROBE_CLOCK_LAYERS=M4-M6 \
+	  PROBE_EVERY=100 PROBE_ITERS=8 PROBE_OUT=$(PROBE_DIR) $(PROBE_ARGS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/route_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME)
+	test ! -f $(PROBE_DIR)/after.def || python3 flow/common/def_wire_diff.py $(PROBE_DIR)/before.def $(PROBE_DIR)/after.def

@@ -7,16 +7,18 @@ foreach corner {slow fast} {
 }
 read_db $::env(ECO_SOURCE)
 
-# extracted parasitics, one SPEF for both corners as in the final report
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PRE_FINAL_REPORT_TCL)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/6_0_eco.spef
-write_spef $spef
+# extracted parasitics: the final report's SPEF, extracted from the same database at both corners
+# The session no longer extracts for itself. Extraction orders every net's wires again in the database, and the ECO's
+# database then carried that order into the detailed route, which read the kept wires as violations: 5.4 million after
+# the first iteration on run top-11's top, and 1.7 million on the routed slice against 834 without the extraction
+# (run eco-probe, 1 net in 100 unrouted).
+set spef [file rootname $::env(ECO_SOURCE)].spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# layer RC of the estimates of the changed nets: the top's own, fitted to its extraction (make top-correlation)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PRE_FINAL_REPORT_TCL)
 
 # functional mode
 # the SDC takes the mean clock arrival when it is sourced, so it comes after the parasitics

@@ -15,21 +15,28 @@ proc wires {} {
 }
 set before [wires]
 
-# Every signal net is routed again from its global guides. Routing only the changed nets beside the kept wires read
-# 5.4 million violations at the end of the router's first iteration on run top-11's top, at 34 GB, with the cause
-# not found, where the top's own detailed route starts from about 35,000.
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+# Only the nets without wires are routed, beside the kept wires: with any net routed in the database, the router's
+# first three iterations skip every net that has wires, and later ones rip up only around what violations are left.
+# On the routed slice with 1 net in 100 unrouted this kept 22,828 of 22,872 nets' wires unchanged and routed clean in
+# 12 minutes (run eco-probe). Run top-11's route of the changed nets read 5.4 million violations after its first
+# iteration; its ECO session had extracted the parasitics itself, which orders every net's wires again in the
+# database, and the same extraction took the routed slice's first iteration from 834 to 1.7 million violations (run
+# eco-probe). eco.tcl now reads the final report's SPEF. ECO_ROUTE_ALL=1 routes every signal net again from its
+# global guides, as run top-11 did.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
+  puts "eco nets unrouted to route again from their guides: $unrouted"
 }
-puts "eco nets unrouted to route again from their guides: $unrouted"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
