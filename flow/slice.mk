@@ -49,6 +49,9 @@ SLICE_B0_RESULTS = $(SLICE_WORK)/results/asap7/rat_slice/$(SLICE_B0)
 SLICE_B0_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_B0) SLICE_RTL=$(SLICE_B0_RTL) ECO_SOURCE=$(CURDIR)/$(SLICE_ECO_RESULTS) \
 	ECO_PLAN=$(CURDIR)/$(SLICE_B0_RESULTS)/eco_plan.tsv
 
+# 1: every signal net routed again (runs b0-4 to b0-7); 0: the changed nets alone beside the kept wires
+SLICE_B0_ROUTE_ALL ?= 1
+
 .PHONY: slice-b0 slice-b0-synth slice-b0-eco slice-b0-views
 
 slice-b0: slice-b0-synth slice-b0-eco slice-b0-views
@@ -65,7 +68,7 @@ slice-b0-eco: $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.spef
 	$(SLICE_B0_FLOW) run ECO_HOLD="scan_en=0 test_mode=0" ECO_SKIP_OUTPUTS="scan_out*" \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_cones.py RUN_LOG_NAME_STEM=6_0_cones
 	$(SLICE_B0_FLOW) run ECO_SDC=$(CURDIR)/flow/rat_slice/func.sdc ECO_CHAINS=$(CURDIR)/$(SLICE_REPORTS)/scan_chains.txt \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_netlist.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_ROUTE_ALL=$(SLICE_B0_ROUTE_ALL) RUN_SCRIPT=$(CURDIR)/flow/common/eco_netlist.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(SLICE_B0_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_netlist_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/5_route.sdc
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/6_1_fill.sdc

@@ -42,12 +42,14 @@ proc connectivity {} {
 }
 
 # the detailed router writes every net's wire again, so a wire is compared by its length and size, not its id
+# a net's wire length: the router writes every net's wires again in its own order, so the count of wire entries
+# differs on nets it did not touch (run eco-probe)
 proc wire_shape {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return ""
   }
-  return [list [$wire length] [$wire count]]
+  return [$wire length]
 }
 
 # start state
@@ -444,28 +446,33 @@ foreach name [lsort -unique $empty_nets] {
   }
 }
 
-# every other signal net loses its wires as well, and the slice is routed again: with the unchanged nets' wires kept,
-# the router stopped in its third iteration with DRT-1231 on the scan enable pin of a register that the ECO had not
-# touched, once a worker had ripped up that pin's wire, as it did at the top in run top-6
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+# With ECO_ROUTE_ALL=1 every other signal net loses its wires as well and the slice is routed again (runs b0-4 to
+# b0-7). Otherwise only the changed nets are routed beside the kept wires, which the router keeps on a database read
+# from disk (run eco-probe).
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  # every other signal net loses its wires as well, and the slice is routed again: with the unchanged nets' wires kept,
+  # the router stopped in its third iteration with DRT-1231 on the scan enable pin of a register that the ECO had not
+  # touched, once a worker had ripped up that pin's wire, as it did at the top in run top-6
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
   }
-}
-puts "eco: wires removed from $stripped more nets"
+  puts "eco: wires removed from $stripped more nets"
 
-# global route of the whole slice, and the new logic repaired again on its parasitics: the placement estimate read
-# 40 fF on a feed net whose 24 loads the placer had spread over 55 by 36 um, which was routed at 70 fF and 0.72 ns of
-# slew in run b0-4
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
-global_route -start_incremental
-repair_new_logic -global_routing
-legalize_new_cells
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+  # global route of the whole slice, and the new logic repaired again on its parasitics: the placement estimate read
+  # 40 fF on a feed net whose 24 loads the placer had spread over 55 by 36 um, which was routed at 70 fF and 0.72 ns of
+  # slew in run b0-4
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+  global_route -start_incremental
+  repair_new_logic -global_routing
+  legalize_new_cells
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+}
 
 # cells added and moved against the start
 set added {}
@@ -509,7 +516,8 @@ puts "eco: changed nets after repair [llength $changed]"
 # every net to route needs guides
 set unguided {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2
+      || [$net getWire] ne "NULL"} {
     continue
   }
   if {[llength [$net getGuides]] == 0} {

@@ -3,12 +3,14 @@
 read_db $::env(RESULTS_DIR)/6_0_eco.odb
 set block [ord::get_db_block]
 
+# a net's wire length: the router writes every net's wires again in its own order, so the count of wire entries
+# differs on nets it did not touch (run eco-probe)
 proc wire_shape {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return ""
   }
-  return [list [$wire length] [$wire count]]
+  return [$wire length]
 }
 
 set shapes_before [dict create]
