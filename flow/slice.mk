@@ -52,7 +52,7 @@ SLICE_B0_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_B0) SLICE_RTL=$(SLICE_B0_RTL)
 # 1: every signal net routed again (runs b0-4 to b0-7); 0: the changed nets alone beside the kept wires
 SLICE_B0_ROUTE_ALL ?= 1
 
-.PHONY: slice-b0 slice-b0-synth slice-b0-eco slice-b0-views
+.PHONY: slice-b0 slice-b0-synth slice-b0-eco slice-b0-size slice-b0-views
 
 slice-b0: slice-b0-synth slice-b0-eco slice-b0-views
 
@@ -73,8 +73,16 @@ slice-b0-eco: $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.spef
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/5_route.sdc
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/6_1_fill.sdc
 	$(SLICE_B0_FLOW) do-6_final.sdc do-6_report do-gds
+	test "$(SLICE_B0_ROUTE_ALL)" = 1 || $(MAKE) slice-b0-size
 	$(SLICE_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(SLICE_B0_RESULTS) ECO_CHECK=1 ECO_HOLD="scan_en=0 test_mode=0" \
 	  ECO_SKIP_OUTPUTS="scan_out*" RUN_SCRIPT=$(CURDIR)/flow/common/eco_cones.py RUN_LOG_NAME_STEM=6_2_cones_check
+
+# second pass with the changed nets alone routed: the ECO's cells sized on their extracted wires, the resized cells'
+# nets routed again beside the others, and the flow's report and GDS again
+slice-b0-size:
+	$(SLICE_B0_FLOW) run ECO_SDC=$(CURDIR)/flow/rat_slice/func.sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco_size_new.tcl \
+	  RUN_LOG_NAME_STEM=6_0_size
+	$(SLICE_B0_FLOW) do-6_final.sdc do-6_report do-gds
 
 slice-b0-views:
 	$(MAKE) slice-abstract SLICE_VARIANT=$(SLICE_B0)

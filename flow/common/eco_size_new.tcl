@@ -1,0 +1,253 @@
+# Second pass of the B0 ECO on its own routed database: the new cells are sized on the extracted parasitics of their
+# routed nets, every cell of the base held untouchable, and the nets of the resized cells are routed again beside
+# the kept wires. The first pass repaired the new logic on placement estimates; with only the changed nets routed,
+# that left 37 pins of new nets over the slew limit (b0_cell_137/A at 399 ps) and -91.8 ps of setup on the new
+# saved-tail compare into u_queue.count (run b0-8), on INVx1, AND5x1 and AO22x1 drivers of 11 to 25 fF. Sizing adds
+# no cell; a buffer is added only where a held base cell drives new loads over the slew limit.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+unset -nocomplain ::env(FLOW_TEST_FREE)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+proc report_size {stage} {
+  puts "eco size: $stage"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+}
+report_size "before"
+
+# fill leaves first, since a held cell can't be removed
+remove_fillers
+
+# the B0 ECO's own cells (b0_cell_*, b0_feed_*, b0_repair_*) may change; every other cell is held
+set block [ord::get_db_block]
+set new {}
+foreach inst [$block getInsts] {
+  if {[string match b0_* [$inst getName]]} {
+    lappend new $inst
+  } else {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco size: [llength $new] cells of the ECO may be sized"
+
+proc masters {} {
+  set found [dict create]
+  foreach inst $::new {
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[lmap term [$inst getITerms] {
+      set net [$term getNet]
+      expr {$net eq "NULL" ? "-" : [$net getName]}
+    }]]
+  }
+  return $found
+}
+set before [masters]
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# drivers of pins over the slew limit, sized up a step at a time on their extracted wires (the ECO's cells only)
+proc next_size {cell} {
+  set name [get_name $cell]
+  if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_(\S+)$} $name -> family suffix]} {
+    return ""
+  }
+  set area [get_property $cell area]
+  set next ""
+  foreach candidate [get_lib_cells ${family}x*_$suffix] {
+    set candidate_name [get_name $candidate]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate_name]} {
+        set barred 1
+      }
+    }
+    set candidate_area [get_property $candidate area]
+    if {!$barred && $candidate_area > $area && ($next eq "" || $candidate_area < [get_property $next area])} {
+      set next $candidate
+    }
+  }
+  return $next
+}
+proc slew_violators {} {
+  set report $::env(OBJECTS_DIR)/6_0_size_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return $pins
+}
+
+set sized 0
+for {set round 0} {$round < 4} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set inst [get_full_name [get_cells -of_objects $driver]]
+      if {[string match b0_* $inst] && $inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  set changed_round 0
+  foreach inst $drivers {
+    set cell [get_lib_cells -of_objects [get_cells $inst]]
+    set next [next_size $cell]
+    if {$next ne "" && [replace_cell $inst [get_name $next]]} {
+      puts "eco size: slew driver $inst [get_name $cell] to [get_name $next]"
+      incr sized
+      incr changed_round
+    }
+  }
+  if {$changed_round == 0} {
+    break
+  }
+}
+puts "eco size: slew drivers sized up: $sized"
+report_size "after slew driver sizing"
+
+# Pins still over the limit on a net whose driver is a base cell, which is held: first the ECO's loads on that net move
+# behind a new buffer at their centre, so that the base driver sees its own loads again; where pins are still over,
+# every load of the net moves behind a buffer beside the driver (run b0-8: the loads of u_queue.count[7]'s output,
+# which the ECO rerouted, stayed at 375 ps once its one new load had moved)
+proc held_driver_nets {} {
+  set found {}
+  foreach name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [string match b0_* [get_full_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
+    if {[get_full_name $net] ni $found} {
+      lappend found [get_full_name $net]
+    }
+  }
+  return $found
+}
+proc centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+}
+set split 0
+foreach step {new all} {
+  foreach net [held_driver_nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {$step eq "all" || [string match b0_* [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    if {$step eq "all"} {
+      set location [centre [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    } else {
+      set location [centre $loads]
+    }
+    # the held cells of the net are let go for the insertion alone, which rewires their pins but neither moves nor
+    # resizes them
+    set freed {}
+    foreach pin [get_pins -of_objects [get_nets $net]] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend freed $inst
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads -location $location \
+      -buffer_name b0_size_$split -net_name b0_size_$split
+    foreach inst $freed {
+      $inst setDoNotTouch 1
+    }
+    puts "eco size: net $net: [llength $loads] loads ($step) behind b0_size_$split at $location"
+    incr split
+  }
+}
+set new {}
+foreach inst [$block getInsts] {
+  if {[string match b0_* [$inst getName]]} {
+    lappend new $inst
+  }
+}
+puts "eco size: load splits: $split"
+report_size "after load splits"
+
+# setup by sizing and pin swaps on the ECO's cells, on the extracted wires of the unchanged nets
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+report_size "after setup sizing"
+report_checks -path_delay max -group_path_count 3 -format end
+
+# legalization of the resized cells alone, every other cell locked
+set after [masters]
+set changed {}
+dict for {name cell} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
+    lappend changed [$block findInst $name]
+  }
+}
+puts "eco size: cells resized, with swapped pins or new: [llength $changed]"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the nets of the changed cells lose their wires and are routed again beside the others
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+}
+set destroyed 0
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco size: nets to route again: [llength $nets], wires removed: $destroyed"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_size.rpt
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+write_db $::env(RESULTS_DIR)/6_0_size.odb
+source [file join [file dirname [info script]] eco_route.tcl]
