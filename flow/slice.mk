@@ -49,8 +49,9 @@ SLICE_B0_RESULTS = $(SLICE_WORK)/results/asap7/rat_slice/$(SLICE_B0)
 SLICE_B0_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_B0) SLICE_RTL=$(SLICE_B0_RTL) ECO_SOURCE=$(CURDIR)/$(SLICE_ECO_RESULTS) \
 	ECO_PLAN=$(CURDIR)/$(SLICE_B0_RESULTS)/eco_plan.tsv
 
-# 1: every signal net routed again (runs b0-4 to b0-7); 0: the changed nets alone beside the kept wires
-SLICE_B0_ROUTE_ALL ?= 1
+# 0: the changed nets alone routed beside the kept wires, then the sizing pass (run b0-8); 1: every signal net routed
+# again (runs b0-4 to b0-7), which lengthened unchanged base paths
+SLICE_B0_ROUTE_ALL ?= 0
 
 .PHONY: slice-b0 slice-b0-synth slice-b0-eco slice-b0-size slice-b0-views
 

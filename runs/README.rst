@@ -340,6 +340,28 @@ figure is the fast corner's.
      - 322 added
      - 2,978.4 (cells)
      - `slice-b0`_
+   * - eco-probe
+     - rat_slice, detailed route of a routed database with 228 nets unrouted
+     - probe, nothing saved
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 834 after iteration 0, 0 after iteration 3; 1,727,670 after iteration 0 on an extracted copy
+     - 22,828 of 22,872 kept nets unchanged
+     - not read
+     - `eco-probe`_
+   * - b0-8
+     - rat_slice B0, changed nets routed beside kept wires, sizing pass
+     - routed, final, sign-off to sdc (no record)
+     - -0.5
+     - -0.5
+     - +10.1
+     - not reported
+     - 0
+     - 321 added
+     - not read
+     - `slice-b0`_
    * - top-b0-1
      - rat_top B0, functional ECO on run top-10's routed top
      - database before detailed route; not routed
@@ -385,3 +407,4 @@ figure is the fast corner's.
 .. _top-clock-insertion: top_clock_insertion.rst
 .. _slice-b0: slice_b0.rst
 .. _top-b0: top_b0.rst
+.. _eco-probe: eco_probe.rst

@@ -74,6 +74,7 @@ Changes
   ``ECO_ROUTE_ALL=1`` keeps the full reroute of run top-11. The retry on
   DRT-1231 in ``flow/top.mk`` stays.
 
-Not done in this run: the probe did not run on the top, and the B0 slice's
-ECO still routes every net again (its DRT-1231 of run b0-3 came without any
-extraction, so it has another cause).
+Not done in this run: the probe did not run on the top. The B0 slice's ECO
+routes the changed nets alone since run b0-8 (``runs/slice_b0.rst``), where
+no DRT-1231 came; the cause of run b0-3's DRT-1231, which came without any
+extraction, was not found.

@@ -449,3 +449,78 @@ these long nets came out longer; none of the failing paths runs through a new
 cell. The TT and FF slew misses are new in this run and have no pending row
 until this record, so the electrical check failed rather than stayed open.
 The pending rows now give run b0-7's figures. The B0 slice is not signed off.
+
+Run b0-8
+--------
+
+Run b0-8 is the B0 slice with the changed nets alone routed beside the kept
+wires, after run eco-probe (``runs/eco_probe.rst``) showed that the router
+keeps the wires of a database read from disk. It was built in a clone of
+commit 9421fe1 from copies of this session's base slice and B0 synthesis
+(``make slice-b0-eco SLICE_B0_ROUTE_ALL=0`` on four threads, then ``make
+slice-b0-views``); the sizing pass was stopped and started again twice from
+the first pass's saved final database while its script was completed (a
+held fill cell, ODB-0362; a buffer before held loads, RSZ-3006), so its log
+is the third run's. Commit 9421fe1 and the one after it make this the
+default (``SLICE_B0_ROUTE_ALL ?= 0``).
+
+First pass. The ECO step reported the plan of run b0-7 with 318 cells added
+(280 gates, 10 flops, 20 feed buffers, 8 repair buffers; the full global
+route's second repair is not run). The detailed route went from 3,403
+violations after its first iteration to none after its eighth and rerouted
+1,145 nets, 642 of them outside the changed nets (run b0-7: 22,806 nets
+unrouted and routed again); no DRT-1231 came. ABC proved every endpoint of
+the routed database equal to the netlist's. The sign-off of this database
+(``signoff run signoff/rat_slice_b0.toml -j 4``, without ``--record``,
+stopped during DRC) read::
+
+    fail setup/func/SS: -0.091751 ns, u_queue.saved_tail[1] to u_queue.count[5]; 5 of 4334 endpoints
+    fail slew/func/SS: 37 pins over; worst b0_cell_137/A 0.3991 ns (at most 0.32)
+
+Every failing path and pin was on the new logic, which the first pass had
+repaired on placement estimates: INVx1, AND5x1 and AO22x1 drivers of 11 to
+25 fF on the saved-tail compare, and base drivers whose nets gained new
+loads. The base paths that failed in run b0-7 passed.
+
+Second pass (``make slice-b0-size``, ``flow/common/eco_size_new.tcl``): the
+final database with its SPEF, every cell outside the ECO held untouchable.
+The session read -91.8 ps and 37 slew pins, as sign-off had. One slew
+driver was sized (``b0_feed_13`` to BUFx3); three buffers took loads off held
+base drivers (``_00006_``'s three new loads, ``_11262_``'s one, then all five
+loads of ``_00006_``); setup repair by sizing and pin swaps took the new
+logic to +1.2 ps; 13 cells changed and 38 nets were routed again (clean
+after six iterations). The sign-off (same command, this database):
+
+.. list-table:: B0 slice, runs b0-7 and b0-8
+   :header-rows: 1
+
+   * - figure
+     - run b0-7 (every net routed again)
+     - run b0-8 (changed nets, sizing pass)
+   * - cells added, moved (goal at most 300)
+     - 322, 0
+     - 321, 0
+   * - setup, SS func
+     - -40.4 ps (57 endpoints, -799 ps)
+     - -0.5 ps (1 endpoint, ``u_ret_map.slot_valid[2]`` to ``fr_tag[77]``)
+   * - setup, TT and FF func
+     - 
+     - +220.2 ps, +298.2 ps
+   * - hold, SS, TT, FF (both modes)
+     - +4.1 ps worst
+     - +30.1, +16.9, +10.1 ps
+   * - pins over the slew limit
+     - 9 at SS, 6 at TT and FF
+     - none (the pending row is now to be removed)
+   * - lock, placement, grid, size, structure, equiv, frozen, crossings,
+       macros, design, lvs, parasitics, corners, exceptions, clocks,
+       constrained, sdc
+     - pass
+     - pass
+
+The one failing endpoint is a base path whose cells the ECO holds; the base
+slice reads +8.0 ps there. Which of the 642 unchanged nets that the router
+rerouted beside its violations lengthened it was not traced. The sign-off's
+routing, DRC, power, gatesim, bench, coverage and mutant checks had not
+ended when this record was written, and the run has no ``--record`` line;
+the B0 slice is not signed off.
