@@ -203,9 +203,13 @@ function changed by simulation from matching register states, and copies
 their cones into the database, cut at existing nets of the same function or
 patched by a select on the old function. ABC proves the plan and, at the
 end, the whole final database equal to the synthesized netlist. New cells
-are placed alone by incremental global placement, repaired on placement and
-then global-route parasitics with every existing cell and net untouchable,
-and the slice is routed again. The ECO writes the names that the frozen
+are placed alone by incremental global placement and repaired on placement
+parasitics with every existing cell and net untouchable; the changed nets
+alone are routed beside the kept wires, and a second pass (`make
+slice-b0-size`) sizes the new cells on the extracted wires of that route,
+moves new loads off held base drivers over the slew limit behind a buffer,
+and routes the nets it changed again. `SLICE_B0_ROUTE_ALL=1` routes every
+signal net again instead, as runs b0-4 to b0-7 did. The ECO writes the names that the frozen
 check lets differ (new flops and swept gates) into `frozen.toml` beside the
 database, and `signoff/rat_slice_b0.toml` reads them; runs that judge no
 layout read `signoff/rat_slice_b0.no_eco.toml` instead.
@@ -234,6 +238,18 @@ checks pass (gatesim, bench, mutants, coverage, equiv, rtl, frozen, lvs, drc,
 routing, power and ir among them), setup reads -40.4 ps at SS (57 endpoints)
 and slew is over the limit on 9 pins at SS and 6 at TT and FF, all on base
 paths that the ECO's full reroute lengthened, and the cell goal misses by 22.
+
+Run b0-8 (`runs/slice_b0.rst`) routes the changed nets alone, after a probe
+showed that the router keeps the wires of a database read from disk
+(`runs/eco_probe.rst`). The first pass added 318 cells, rerouted 1,145 nets
+(642 of them unchanged nets beside its violations, against 22,806 in run
+b0-7) and left -91.8 ps and 37 slew pins on the new logic only; the sizing
+pass added 3 buffers and sized 10 cells. Its sign-off (without `--record`,
+stopped before DRC ended) reads setup -0.5 ps at SS on one base path,
+`u_ret_map.slot_valid[2]` to `fr_tag[77]` (+8.0 ps in the base slice), hold
++10.1 ps, no pin over the slew limit, and passes lock, placement, equiv,
+frozen, lvs, crossings, clocks and sdc. 321 cells are added against the
+goal of 300. The B0 slice is not signed off.
 
 ## B0 top
 
