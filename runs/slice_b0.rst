@@ -488,8 +488,9 @@ The session read -91.8 ps and 37 slew pins, as sign-off had. One slew
 driver was sized (``b0_feed_13`` to BUFx3); three buffers took loads off held
 base drivers (``_00006_``'s three new loads, ``_11262_``'s one, then all five
 loads of ``_00006_``); setup repair by sizing and pin swaps took the new
-logic to +1.2 ps; 13 cells changed and 38 nets were routed again (clean
-after six iterations). The sign-off (same command, this database):
+logic to +1.2 ps (5 cells sized up); 13 cells changed (the 3 buffers, 6
+sized, 4 rewired to the buffers) and 38 nets were routed again (clean after
+six iterations). The sign-off (same command, this database):
 
 .. list-table:: B0 slice, runs b0-7 and b0-8
    :header-rows: 1

@@ -244,7 +244,7 @@ showed that the router keeps the wires of a database read from disk
 (`runs/eco_probe.rst`). The first pass added 318 cells, rerouted 1,145 nets
 (642 of them unchanged nets beside its violations, against 22,806 in run
 b0-7) and left -91.8 ps and 37 slew pins on the new logic only; the sizing
-pass added 3 buffers and sized 10 cells. Its sign-off (without `--record`,
+pass added 3 buffers and sized 6 of the ECO's cells. Its sign-off (without `--record`,
 stopped before DRC ended) reads setup -0.5 ps at SS on one base path,
 `u_ret_map.slot_valid[2]` to `fr_tag[77]` (+8.0 ps in the base slice), hold
 +10.1 ps, no pin over the slew limit, and passes lock, placement, equiv,
