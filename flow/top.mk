@@ -128,7 +128,9 @@ $(TOP_ECO_ROUTES): $(TOP_VARIANTS)/%/6_1_fill.odb: $(TOP_VARIANTS)/%/6_0_eco.odb
 	  pins=$$(grep -o 'Pin [^ ]* does not have access point' \
 	    build/rat_top/logs/asap7/rat_top/$*/6_0_eco_route_$$attempt.log | awk '{print $$2}' | sort -u | tr '\n' ' '); \
 	  test -n "$$pins" || break; \
-	  $(TOP_ROUTE_FLOW_$*) run ECO_UNROUTE_INPUT=$$input ECO_UNROUTE_PINS="$$pins" \
+	  echo "$$pins" > $(TOP_VARIANTS)/$*/6_0_eco_unroute_pins_$$attempt.txt; \
+	  $(TOP_ROUTE_FLOW_$*) run ECO_UNROUTE_INPUT=$$input \
+	    ECO_UNROUTE_PINS_FILE=$(CURDIR)/$(TOP_VARIANTS)/$*/6_0_eco_unroute_pins_$$attempt.txt \
 	    ECO_UNROUTE_OUTPUT=$(CURDIR)/$(TOP_VARIANTS)/$*/6_0_eco_unrouted_$$attempt.odb \
 	    RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute_$$attempt || break; \
 	  input=$(CURDIR)/$(TOP_VARIANTS)/$*/6_0_eco_unrouted_$$attempt.odb; \

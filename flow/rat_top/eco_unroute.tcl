@@ -4,7 +4,12 @@
 read_db $::env(ECO_UNROUTE_INPUT)
 set block [ord::get_db_block]
 set destroyed 0
-foreach pin $::env(ECO_UNROUTE_PINS) {
+# the pins come in a file, since a name such as u_retire.squash_tag[23]$_SDFF_PN0_/SI lost its '$_' to the shell
+# when passed through make's command line (run top-12)
+set stream [open $::env(ECO_UNROUTE_PINS_FILE)]
+set pins [string trim [read $stream]]
+close $stream
+foreach pin $pins {
   set cut [string last / $pin]
   set net NULL
   if {$cut > 0} {

@@ -150,8 +150,18 @@ run top-6: the sign-off command reads setup -30.2 ps, hold -1.0 ps and 26
 slew pins at the slow corner, and the project's flat checks read setup
 -32.4 ps, hold -12.8 ps, and a flat insertion of 639.6 ps with a skew of
 135.2 ps, since a rerouted clock net made the control unit's registers late.
-The top is not signed off. A timing ECO whose route keeps the unchanged nets'
-wires, the clock's above all, is the open item that the rest waits on.
+The top is not signed off.
+
+The 5.4 million violations came from the ECO's own session, which extracted
+the parasitics itself; extraction orders every net's wires again in the
+database (1.7 million violations on the routed slice against 834 without it,
+run eco-probe). The ECO now reads the final report's SPEF and routes only the
+changed nets. In run top-12 (`runs/top_route.rst`) that route read 5,607
+violations after its first iteration and 711 after its second, then stopped
+with DRT-1231 on an unchanged register's scan input; the retry that unroutes
+such a pin's net failed on the pin's name, which is fixed but has not run.
+The ECO's route of the changed nets alone is the open item that the rest
+waits on.
 
 The global-route estimate read about 43 ps better than the routed top in run
 top-11 (64 ps in run top-10), with the layer RC fitted to run top-9's routed
