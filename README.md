@@ -27,7 +27,7 @@ repair fix, ac11342, came after it), is:
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 27 checks | top-11 (`--record`) |
-| `rat_slice` B0 | yes | SIGNOFF FAIL: setup -40.4 ps, 9 slew pins at SS and 6 at TT and FF on rerouted base nets, 322 cells added against at most 300 | b0-7 (`--record`) |
+| `rat_slice` B0 | yes | SIGNOFF FAIL in run b0-7 (`--record`); run b0-8 (changed nets routed alone, sizing pass, no record, stopped before DRC ended): setup -0.5 ps on one base path, no slew pin, 321 cells added against at most 300 | b0-7, b0-8 |
 | `rat_top` base | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
 | `rat_top` B0 | no | not run: the ECO's database before detailed route exists, the route was not run | top-b0-2 |
 
