@@ -7,13 +7,35 @@ set destroyed 0
 # the pins come in a file, since a name such as u_retire.squash_tag[23]$_SDFF_PN0_/SI lost its '$_' to the shell
 # when passed through make's command line (run top-12)
 set stream [open $::env(ECO_UNROUTE_PINS_FILE)]
-set pins [string trim [read $stream]]
+set text [read $stream]
 close $stream
+# split, not the text as a list: a list would drop the backslashes of escaped brackets such as \[23\], which the
+# database's names keep as the router prints them
+set pins {}
+foreach word [split $text " \t\n"] {
+  if {$word ne ""} {
+    lappend pins $word
+  }
+}
+if {[llength $pins] == 0} {
+  error "no pin in $::env(ECO_UNROUTE_PINS_FILE)"
+}
+proc find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # the same name with its brackets escaped, or unescaped
+    set inst [$block findInst [string map {\\\[ \[ \\\] \]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  return $inst
+}
 foreach pin $pins {
   set cut [string last / $pin]
   set net NULL
   if {$cut > 0} {
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    set inst [find_inst $block [string range $pin 0 [expr {$cut - 1}]]]
     if {$inst ne "NULL"} {
       set term [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
       if {$term ne "NULL"} {
