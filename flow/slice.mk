@@ -80,9 +80,12 @@ slice-b0-eco: $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.spef
 
 # second pass with the changed nets alone routed: the ECO's cells sized on their extracted wires, the resized cells'
 # nets routed again beside the others, and the flow's report and GDS again
+# Held base cells on paths under ECO_BASE_SETUP_MARGIN (ps) in the session may be sized in place: run b0-8's session
+# read +1.2 ps where its sign-off read -0.5 ps on a base path, so the margin is about three times that gap.
+ECO_BASE_SETUP_MARGIN ?= 5
 slice-b0-size:
 	$(SLICE_B0_FLOW) run ECO_SDC=$(CURDIR)/flow/rat_slice/func.sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco_size_new.tcl \
-	  RUN_LOG_NAME_STEM=6_0_size
+	  ECO_BASE_SETUP_MARGIN=$(ECO_BASE_SETUP_MARGIN) RUN_LOG_NAME_STEM=6_0_size
 	$(SLICE_B0_FLOW) do-6_final.sdc do-6_report do-gds
 
 slice-b0-views:

@@ -205,6 +205,74 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -s
 report_size "after setup sizing"
 report_checks -path_delay max -group_path_count 3 -format end
 
+# Base paths under the margin: held cells on them may be sized, in place only. The first pass's route reroutes
+# unchanged nets beside its violations (642 in run b0-8), which took a base path from +8.0 ps to -0.5 ps at sign-off
+# (u_ret_map.slot_valid[2] to u_ret_map.fr_tag[77]) with no cell of the ECO on it. Registers, clock gates, latches,
+# macros and clock-net cells stay held. A cell that grows keeps its origin, and stays grown only where the sites it
+# grows into are empty; otherwise it takes its old size back, so that no cell of the base moves.
+set base_margin $::env(ECO_BASE_SETUP_MARGIN)
+set base_free [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $base_margin] {
+  foreach pin [[$path_end path] pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
+    if {[string match b0_* $name] || [dict exists $base_free $name] || [[$inst getMaster] isBlock] || \
+        [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_cell 0
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} {
+      continue
+    }
+    dict set base_free $name [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+  }
+}
+puts "eco size: held cells on base paths under $base_margin ps let go for sizing in place: [dict size $base_free]"
+set base_sized {}
+if {[dict size $base_free]} {
+  repair_timing -setup -setup_margin $base_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose
+  set core [$block getCoreArea]
+  set reverted 0
+  dict for {name master} $base_free {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    # the grown cell's box at its old origin against every other cell and the core
+    lassign [$inst getLocation] x y
+    set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+    set y1 [expr {$y + [[$inst getMaster] getHeight]}]
+    set clear [expr {$x1 <= [$core xMax]}]
+    foreach other [$block getInsts] {
+      if {!$clear} break
+      if {$other eq $inst} continue
+      set box [$other getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      puts "eco size: base cell $name $master to [[$inst getMaster] getName] in place"
+      lappend base_sized $inst
+    } else {
+      replace_cell $name $master
+      incr reverted
+    }
+  }
+  puts "eco size: base cells sized in place: [llength $base_sized], sizes taken back for want of room: $reverted"
+}
+report_size "after sizing in place on base paths"
+report_checks -path_delay max -group_path_count 3 -format end
+
 # legalization of the resized cells alone, every other cell locked
 set after [masters]
 set changed {}
@@ -226,6 +294,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# the base cells sized in place were held where they stand; their nets are routed again with the others
+lappend changed {*}$base_sized
 
 # the nets of the changed cells lose their wires and are routed again beside the others
 set nets {}
