@@ -362,6 +362,17 @@ figure is the fast corner's.
      - 321 added
      - not read
      - `slice-b0`_
+   * - b0-9
+     - rat_slice B0, sizing pass with base cells sized in place
+     - routed, final, full sign-off (``--record``)
+     - +6.8
+     - 0
+     - +10.1
+     - not reported
+     - 0
+     - 321 added
+     - not read
+     - `slice-b0`_
    * - top-b0-1
      - rat_top B0, functional ECO on run top-10's routed top
      - database before detailed route; not routed

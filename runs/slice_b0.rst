@@ -525,3 +525,56 @@ rerouted beside its violations lengthened it was not traced. The sign-off's
 routing, DRC, power, gatesim, bench, coverage and mutant checks had not
 ended when this record was written, and the run has no ``--record`` line;
 the B0 slice is not signed off.
+
+Run b0-9
+--------
+
+Run b0-9 is the B0 slice built by ``make signoff`` in a clean clone at
+commit eb9e4b9, beside run top-13's base slice (SIGNOFF PASS with
+``--record``, the same figures as run top-11). Its first pass repeated run
+b0-8 exactly (1,145 nets with new wires, 642 of them outside the changed
+nets). The second pass (``flow/common/eco_size_new.tcl``) now also lets go
+the held base cells on paths under ``ECO_BASE_SETUP_MARGIN`` (5 ps, about
+three times the 1.7 ps between run b0-8's session, +1.2 ps, and its sign-off,
+-0.5 ps) for sizing in place: registers, clock gates, macros and clock-net
+cells stay held, and a cell that grows keeps its origin and takes its old
+size back unless the sites it grows into are empty. From its log
+(``6_0_size.log``)::
+
+    eco size: after setup sizing                 worst slack max 1.2
+    eco size: held cells on base paths under 5 ps let go for sizing in place: 19
+    eco size: base cell _23709_ OR5x1_ASAP7_75t_L to OR5x2_ASAP7_75t_L in place
+    eco size: base cells sized in place: 1, sizes taken back for want of room: 0
+    eco size: after sizing in place on base paths   worst slack max 8.3
+    eco size: nets to route again: 44, wires removed: 41
+
+The route of the 44 nets went from 17 violations to none in four
+iterations. The sign-off (``signoff run signoff/rat_slice_b0.toml -j 6
+--record``, from ``make signoff``) read, from its timing reports:
+
+.. list-table:: B0 slice, runs b0-8 and b0-9
+   :header-rows: 1
+
+   * - figure
+     - run b0-8
+     - run b0-9
+   * - setup, SS func
+     - -0.5 ps (1 endpoint)
+     - +6.8 ps (``u_ret_map.slot_valid[2]`` to ``fr_tag[73]``)
+   * - setup, TT and FF func
+     - +220.2 ps, +298.2 ps
+     - +220.2 ps, +298.2 ps
+   * - hold, SS, TT, FF (both modes)
+     - +30.1, +16.9, +10.1 ps
+     - +30.1, +16.9, +10.1 ps
+   * - base cells resized in place
+     - none
+     - 1 (``_23709_``)
+
+The verdict was SIGNOFF FAIL rat_slice_b0: 27 checks passed (drc, lvs,
+routing, frozen, equiv, rtl, gatesim, bench, mutants, coverage, power and ir
+among them); slack failed on one item alone, the pending setup row of run
+b0-8, under which nothing fails any more (the row was removed from
+``signoff/pending`` after this run); goals stayed open on ``eco_cells``, 321
+against at most 300, its pending row. With the row removed, the only open
+item of the B0 slice is the cell goal.

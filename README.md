@@ -20,14 +20,15 @@ in `doc/interface.rst`.
 ## Release 1.0
 
 Release 1.0 is not declared. Its condition, one clean `make signoff` that
-signs off both revisions of both levels, is not met. The state at commit
-c54c011, the commit that run top-11's clone built from (the B0 top's hold
-repair fix, ac11342, came after it), is:
+signs off both revisions of both levels, is not met. The state, from the
+runs that each row names, is below: run top-11's clone built from commit
+c54c011, and runs top-13 and b0-9 (a clean `make signoff`, not ended when
+this was written) from commit eb9e4b9.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 27 checks | top-11 (`--record`) |
-| `rat_slice` B0 | yes | SIGNOFF FAIL in run b0-7 (`--record`); run b0-8 (changed nets routed alone, sizing pass, no record, stopped before DRC ended): setup -0.5 ps on one base path, no slew pin, 321 cells added against at most 300 | b0-7, b0-8 |
+| `rat_slice` B0 | yes | SIGNOFF FAIL in run b0-9 (`--record`) on its stale pending setup row alone (setup now +6.8 ps, the row removed); open on the cell goal, 321 added against at most 300 | b0-9 |
 | `rat_top` base | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
 | `rat_top` B0 | no | not run: the ECO's database before detailed route exists, the route was not run | top-b0-2 |
 
@@ -49,9 +50,9 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | rename latency, ready scheduler | at most 5 cycles | 4 | 4 | top-11 sign-off (slice), b0-7 |
 | lines and branches covered | 90% each | pass at both levels | pass (slice) | top-11, b0-7 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 (slice) | fn-3, b0-7 |
-| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 322 added, none moved, goal at most 300 | slice-6, b0-7 |
+| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 321 added, none moved, goal at most 300 | slice-6, b0-9 |
 | slice outline | 1.6:1, 54% starting utilization | 104.5 x 65.9 um (6,887 um2), aspect 1.587 | the same (frozen) | slice-6, b0-7 |
-| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF) | -40.4 ps setup (57 endpoints), +4.1 ps hold | top-11 sign-off, b0-7 |
+| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF) | +6.8 ps setup (SS), +10.1 ps hold (FF) | top-11 and top-13 sign-off, b0-9 |
 | slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-7 |
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
@@ -131,11 +132,17 @@ all is corrected to about 245,000 (8 x 22,761 final slice cells and the top's
 63,355 cells after its clock tree).
 
 `rat_slice` passes every check of the sign-off command in both modes (SIGNOFF
-PASS, runs slice-6 to top-11, recorded in `runs/signoff.csv`), after a
+PASS, runs slice-6 to top-13, recorded in `runs/signoff.csv`), after a
 scripted timing ECO on its routed database (`make slice-eco`). Its clock tree
 misses two of the plan's own budgets, which the command does not judge: its
 registers' arrivals spread over 40.6 ps against 25 ps, and the latest comes
 216.2 ps after its clock pin against 200 ps.
+
+Run top-13 is `make signoff` in a clean clone at commit eb9e4b9 on a new
+machine: it rebuilt the slice (SIGNOFF PASS with `--record`, the same
+figures as run top-11) and the B0 slice (run b0-9), and was still building
+the base top (global route) when this was written, so the top's figures
+below are still run top-11's.
 
 `rat_top` was last built in run top-11, from run top-10's saved placement
 with the test nets named apart from their buffers (`runs/top_route.rst`).
@@ -260,6 +267,16 @@ stopped before DRC ended) reads setup -0.5 ps at SS on one base path,
 +10.1 ps, no pin over the slew limit, and passes lock, placement, equiv,
 frozen, lvs, crossings, clocks and sdc. 321 cells are added against the
 goal of 300. The B0 slice is not signed off.
+
+The sizing pass now also lets go the held base cells on paths under 5 ps in
+its session (`ECO_BASE_SETUP_MARGIN`) for sizing in place: a cell that grows
+keeps its origin, and takes its old size back unless the sites it grows into
+are empty, so that no base cell moves. In run b0-9, built by `make signoff`
+from a clean clone, it sized one base cell (`_23709_`, OR5x1 to OR5x2) and
+took the session from +1.2 ps to +8.3 ps; the sign-off with `--record` reads
+setup +6.8 ps at SS (`u_ret_map.slot_valid[2]` to `fr_tag[73]`), hold
++10.1 ps at FF, and 321 cells added, none moved, against the goal of 300,
+which stays in `signoff/pending`.
 
 ## B0 top
 
