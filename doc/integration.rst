@@ -201,15 +201,15 @@ flops join existing scan chains, and the B0 chain file gives the chain
 lengths, which differ from those of the base revision. The views of B0 go to
 ``build/handoff/b0/`` and are timed against the same budgets.
 
-The B0 slice (run b0-7) is the base slice with 322 cells added and none
-moved. Its pins, pin order, outline and clock tree are the base slice's,
+The B0 slice (run b0-9) is the base slice with 321 cells added, none
+moved and one resized in place. Its pins, pin order, outline and clock tree are the base slice's,
 and its ten new flops lie on an existing clock leaf, so the abstract keeps
 the base pins and the top's clock tree needs no change for it. Its chains
 hold 496, 506, 496 and 497 flops (496, 496, 496 and 497 in the base slice),
 the new flops in chain 1. At the slow corner its worst setup slack is
--40.4 ps, on a base path that the ECO routed again, where the base slice
-reads +8.0 ps, and its worst hold slack is +4.1 ps. Its power on the bench's
-workload is 13.63 mW at the typical corner (13.48 mW for the base slice).
++6.8 ps (+8.0 ps in the base slice), and its worst hold slack is +10.1 ps at
+the fast corner. Its power on the bench's workload is 13.63 mW at the
+typical corner (13.48 mW for the base slice).
 
 The B0 top removes the eight per-thread drain registers and their logic and
 adds eight OR gates and four hold buffers (run top-b0-2, before detailed
@@ -229,14 +229,15 @@ port lists of ``rat_top`` and             fixed
 interface specification                   written
 RTL, testbench and reference model        built; RTL frozen at commit 156824f
 ``rat_slice``                             routed, signed off (runs slice-6
-                                          to top-11)
+                                          to top-13)
 ``rat_top``                               routed, sign-off fails (run
                                           top-11); see the README's status
-B0 ``rat_slice``                          routed, sign-off fails (run
-                                          b0-7), each miss in a pending row
+B0 ``rat_slice``                          routed; timing and every layout
+                                          check pass (run b0-9); open on the
+                                          cell goal (321 of 300)
 B0 ``rat_top``                            ECO before detailed route (run
                                           top-b0-2); not routed
 views of the base and B0 revisions        slice views built (runs slice-6
-                                          and b0-7); top views not built
+                                          and b0-9); top views not built
 bump pitch and pad size                   set (above)
 ========================================  =====================================
