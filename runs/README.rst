@@ -362,6 +362,17 @@ figure is the fast corner's.
      - 321 added
      - not read
      - `slice-b0`_
+   * - top-13
+     - both levels, clean ``make signoff`` on a new machine
+     - slice signed off; top in detailed route at the session's end
+     - +6.0 (top, global-route estimate)
+     - 0 (top, estimate)
+     - not read
+     - not reported
+     - not routed (top)
+     - 295 hold buffers at global route
+     - not read
+     - `top-route`_
    * - b0-9
      - rat_slice B0, sizing pass with base cells sized in place
      - routed, final, full sign-off (``--record``)

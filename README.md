@@ -141,8 +141,13 @@ registers' arrivals spread over 40.6 ps against 25 ps, and the latest comes
 Run top-13 is `make signoff` in a clean clone at commit eb9e4b9 on a new
 machine: it rebuilt the slice (SIGNOFF PASS with `--record`, the same
 figures as run top-11) and the B0 slice (run b0-9), and was still building
-the base top (global route) when this was written, so the top's figures
-below are still run top-11's.
+the base top when this was written: its global route repeated run top-11's
+(295 hold buffers, +6.0 ps on the estimate) and its detailed route had not
+ended (`runs/top_route.rst`), so the top's figures below are still run
+top-11's. On this machine the slice took 2 h 54 min to its views and the
+top's global route 2 h 30 min, against 67 and 82 minutes in runs top-10 and
+top-11, so from an empty build folder the top cannot reach its sign-off in
+one working session.
 
 `rat_top` was last built in run top-11, from run top-10's saved placement
 with the test nets named apart from their buffers (`runs/top_route.rst`).
