@@ -373,6 +373,17 @@ figure is the fast corner's.
      - 295 hold buffers at global route
      - not read
      - `top-route`_
+   * - top-14
+     - both levels, clean ``make signoff`` on a new machine; tree stage probes
+     - slice signed off; top in global route at the record
+     - -42.1 to +11.1 (top, global-route estimate, setup repair)
+     - not read
+     - -62.8 (tree database read again, FF); +14.9 on the same path in the tree stage's session; -76.1 at the global route's hold repair
+     - 51 (first global route)
+     - not routed (top)
+     - 2,187 hold buffers at the tree stage
+     - not read
+     - `top-route`_
    * - b0-9
      - rat_slice B0, sizing pass with base cells sized in place
      - routed, final, full sign-off (``--record``)

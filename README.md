@@ -80,7 +80,7 @@ mutant run is the longest of them.
 
 | target | what it does |
 |---|---|
-| `make ci` | the checks above, 21 minutes on 15 cores in a clean clone beside a sign-off run of the top, set by the mutant runs of both revisions' tops on two cores each |
+| `make ci` | the checks above, 18 min 38 s on 15 cores in a clean clone beside the slice's detailed route on four threads (27 min 50 s before with the mutant runs on two cores each; the last stop's CI took 1,844 s), set by the B0 top's mutant run on four cores (1,115 s) |
 | `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the B0 slice's ECO and views, the B0 top's ECO, `signoff run --record` on the base slice, the B0 slice, the top and the B0 top, and the project's own checks; resumes from the last saved stage |
 | `make bench` | function checks of both levels, in the base revision and in B0 |
 | `make b0-sources` | the B0 revision's RTL and bench in `build/b0`, from the patches in `eco/` |
@@ -138,16 +138,23 @@ misses two of the plan's own budgets, which the command does not judge: its
 registers' arrivals spread over 40.6 ps against 25 ps, and the latest comes
 216.2 ps after its clock pin against 200 ps.
 
-Run top-13 is `make signoff` in a clean clone at commit eb9e4b9 on a new
-machine: it rebuilt the slice (SIGNOFF PASS with `--record`, the same
-figures as run top-11) and the B0 slice (run b0-9), and was still building
-the base top when this was written: its global route repeated run top-11's
-(295 hold buffers, +6.0 ps on the estimate) and its detailed route had not
-ended (`runs/top_route.rst`), so the top's figures below are still run
-top-11's. On this machine the slice took 2 h 54 min to its views and the
-top's global route 2 h 30 min, against 67 and 82 minutes in runs top-10 and
-top-11, so from an empty build folder the top cannot reach its sign-off in
-one working session.
+Runs top-13 and top-14 are `make signoff` in clean clones (commits eb9e4b9
+and 7857537) on new machines: each rebuilt the slice to SIGNOFF PASS with
+`--record` and the same figures as run top-11, and neither reached the top's
+detailed route inside its working session (the slice 2 h 35 min to 2 h 54 min
+to its views, the top's global route 2 h 30 min in run top-13), so the top's
+figures below are still run top-11's. Run top-14 found why the global
+route's hold repair takes about an hour (`runs/top_route.rst`): the clock
+tree stage estimated clock wires with M5's resistance, so its own session
+saw the clock about 30% earlier than every later session; its balancing
+(registers 482 to 551 ps at the slow corner in its own view, 539 to 652 ps
+read again) and its 2,187 hold buffers worked on a clock that the global
+route, the ECO and sign-off never see, and the global route's repair started
+again from -76.1 ps on 826 endpoints. With the platform's clock resistance
+the same tree stage sees its tree at 580 to 697 ps (97 ps over the 600 ps
+limit before routing) and needs well over 1,700 hold buffers at the tree
+stage, so the tree stage keeps M5's resistance until the tree is rebuilt
+against that estimate (the specification's clock section).
 
 `rat_top` was last built in run top-11, from run top-10's saved placement
 with the test nets named apart from their buffers (`runs/top_route.rst`).
