@@ -864,21 +864,20 @@ before the pool group took in its mixed leaf drivers), against 134.5 ps with
 run top-9's tree.
 
 The table above is estimated with the clock wires at M5's resistance, as the
-tree stage estimates them. No later session of the top does so: read again
-from its saved database at the platform's clock resistance, run top-14's tree
-(the same as runs top-11 to top-13) puts the top's registers at 539.1 to
-651.9 ps at the slow corner, where the tree stage's own session had them at
-481.9 to 551.1 ps, and the stage's hold repair, made on that earlier clock,
-has to be done again at global route. From the same placement with the
-platform's clock resistance, the tree builder sees the registers at 580.0 to
-697.1 ps at the slow corner after its sizing (target 604.6 ps, run top-14's
-tree stage probe): the latest top register is then 97 ps over the 600 ps
-limit and 177 ps over the plan's 520 ps, and the spread of 117 ps nearly
-twice the plan's 60 ps, before any routing. That is the estimate against
-which the tree is to be rebuilt; the tree stage keeps M5's resistance until
-the rebuilt tree replaces it, because with the present tree the platform's
-resistance alone only moves the hold repair to the tree stage (below -99.9 ps
-after 1,709 buffers in that probe).
+tree stage estimates them. No later session of the top does so. In run
+top-14 the tree builder's late arrivals at the slow corner were 481.9 to
+551.1 ps with M5's resistance and 580.0 to 697.1 ps with the platform's, for
+two trees that, read again at the platform's resistance, are nearly the same
+(540.9 to 651.9 ps midway between early and late). Run top-11's routed tree,
+the same tree after its ECO had rerouted every clock net, read a flat
+insertion of 639.6 ps, between the two. The tree
+stage's hold repair, made on the M5 clock, is undone when the database is
+read again (+14.9 ps in its session, -62.8 ps read again, on one path), and
+the global route repeats it. The tree is to be rebuilt against an estimate
+that the later stages keep; the tree stage keeps M5's resistance until the
+rebuilt tree replaces it, because with the present tree the platform's
+resistance alone only moves the hold repair to the tree stage (stopped at
+-99.95 ps after 1,903 buffers in run top-14's probe).
 
 Insertion is measured at the slow corner with the late derate, and skew as the
 spread of arrivals at each corner. The 40 ps covers 5% early and late variation

@@ -146,15 +146,17 @@ to its views, the top's global route 2 h 30 min in run top-13), so the top's
 figures below are still run top-11's. Run top-14 found why the global
 route's hold repair takes about an hour (`runs/top_route.rst`): the clock
 tree stage estimated clock wires with M5's resistance, so its own session
-saw the clock about 30% earlier than every later session; its balancing
-(registers 482 to 551 ps at the slow corner in its own view, 539 to 652 ps
-read again) and its 2,187 hold buffers worked on a clock that the global
-route, the ECO and sign-off never see, and the global route's repair started
-again from -76.1 ps on 826 endpoints. With the platform's clock resistance
-the same tree stage sees its tree at 580 to 697 ps (97 ps over the 600 ps
-limit before routing) and needs well over 1,700 hold buffers at the tree
-stage, so the tree stage keeps M5's resistance until the tree is rebuilt
-against that estimate (the specification's clock section).
+saw the clock about 30% earlier than every later session (on one path,
+capture at 359.3 ps in its session and 517.8 ps read again, fast corner);
+its 2,187 hold buffers worked on a clock that the global route, the ECO and
+sign-off never see, and the global route's repair started again from
+-76.1 ps on 826 endpoints. The tree builder's late arrivals at the slow
+corner were 482 to 551 ps with M5's resistance and 580 to 697 ps with the
+platform's, for nearly the same tree; the routed tree of run top-11 read
+639.6 ps after its ECO's reroute. With the platform's resistance the tree stage's hold repair
+stopped at -99.95 ps after 1,903 buffers, so the tree stage keeps M5's
+resistance until the tree is rebuilt against the estimate that later stages
+keep (the specification's clock section).
 
 `rat_top` was last built in run top-11, from run top-10's saved placement
 with the test nets named apart from their buffers (`runs/top_route.rst`).
