@@ -375,7 +375,7 @@ figure is the fast corner's.
      - `top-route`_
    * - top-14
      - both levels, clean ``make signoff`` on a new machine; tree stage probes
-     - slice signed off; top in global route at the record
+     - slice signed off; top global-routed (295 hold buffers, -10.35 ps hold left, 2 h 2 min), in detailed route at the record
      - -42.1 to +11.1 (top, global-route estimate, setup repair)
      - not read
      - -62.8 (tree database read again, FF); +14.9 on the same path in the tree stage's session; -76.1 at the global route's hold repair
