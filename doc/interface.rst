@@ -162,6 +162,7 @@ The slots of a group are renamed in slot order, as if one after another:
 * A slot without ``dec_slot_valid`` is ignored: its destination takes no tag
   and writes nothing. Its ``ren_dst_tag`` and ``ren_src_tag`` fields, and the
   source tags of any source whose ``dec_src_valid`` bit is 0, are 0.
+  ``ren_dst_tag`` of a valid slot without a destination is 0.
 * A name at or above ``MAP_ENTRIES`` is a protocol error that is not flagged.
   A source with such a name gets tag 0, and such a destination takes a tag
   but writes no map entry.
@@ -236,6 +237,8 @@ Begin
   cycle until the transaction has ended and, after a commit, until its queue
   has drained. In the B0 revision the hold ends with the transaction, or after
   an abort with the release, and a begin while the queue drains is taken.
+  Every begin on ``ret_``, taken or ignored, makes ``sts_begin_hold[t]`` 1 in
+  the next cycle.
 
 Commit
   The thread leaves the transaction. Every tag in its deferred-release queue
@@ -247,12 +250,13 @@ Commit
 Abort
   Inside a transaction, the log is replayed newest entry first, four entries a
   cycle. Each entry maps its name back to its old tag in the retirement map,
-  and returns to the pool the tag that it displaces. Then the retirement map is
-  copied into the speculative map, and the thread is released. The entries that
-  the transaction pushed to the queue are discarded, since their tags are back
-  in the map. Outside a transaction an abort is a plain flush. In B0 the
-  entries of earlier transactions that are still draining stay in the queue
-  and drain.
+  and returns to the pool the tag that it displaces. A log entry whose name is
+  at or above ``MAP_ENTRIES`` changes no map, and the replay returns its tag to
+  the pool. Then the retirement map is copied into the speculative map, and
+  the thread is released. The entries that the transaction pushed to the queue
+  are discarded, since their tags are back in the map. Outside a transaction
+  an abort is a plain flush. In B0 the entries of earlier transactions that
+  are still draining stay in the queue and drain.
 
 Flush
   The retirement map is copied into the speculative map, and the thread is
@@ -312,8 +316,12 @@ Each thread has 512 entries of log and of queue. A transaction that retires a
 513th overwriting instruction is a protocol error (``LOG_OVERFLOW``). The entry
 is not kept in log or queue, and its old tag is lost to the pool until reset.
 When the log's free entries fall below ``LOG_RESERVE``, the unit requests a
-capacity abort (``sts_abort_req[t]`` with ``sts_abort_cause[t]`` 1). The core
-must stop retiring the thread's transactional instructions within the reserve.
+capacity abort (``sts_abort_req[t]`` with ``sts_abort_cause[t]`` 1). The
+request follows the log count and ``LOG_RESERVE`` in every cycle, so it is
+raised again in the cycle after it closes while the free entries are still
+below ``LOG_RESERVE``, and a write of ``LOG_RESERVE`` can raise or close it.
+The core must stop retiring the thread's transactional instructions within the
+reserve.
 
 Both memories are single-port macros. Pushes and drain reads of one queue never
 meet in the base revision, since a thread cannot begin while it drains. In B0
@@ -350,11 +358,12 @@ rename of both ports then waits. If it stays so for ``ABORT_DELAY`` cycles, or
 ``FREE_COUNT`` falls below ``ABORT_LEVEL``, the unit requests an abort
 (``sts_abort_req[t]`` with cause 0) of the thread with the most log entries,
 the lowest index on a tie. Only threads in a transaction, not replaying and not
-already asked are eligible, and only if the largest log is not empty. One such
-request is open at a time. It is closed by the thread's next commit, abort or
-release from a replay, and the core ignores a request for a transaction that
-has already ended. The delay count starts again when the request closes or the
-count reaches ``HOLD_LEVEL``.
+already asked are eligible, and only if the largest log is not empty. A thread
+with a capacity request open is eligible for the pool request, and then shows
+cause 1. One such request is open at a time. It is closed by the thread's next
+commit, abort or release from a replay, and the core ignores a request for a
+transaction that has already ended. The delay count starts again when the
+request closes or the count reaches ``HOLD_LEVEL``.
 
 With every thread at rest the pool holds 256 tags. ``HOLD_LEVEL`` must be
 set at or below that, because a higher level holds rename for good while every
@@ -375,7 +384,9 @@ Each sets a sticky bit in ``ERRORS`` and has the outcome given.
 =====================  =======================================================
 Error                  Outcome
 =====================  =======================================================
-``SAME_THREAD``        Both ports carry one thread. The older group renames
+``SAME_THREAD``        Groups of one thread are accepted on both ports in one
+                       cycle, or one is accepted while an older group of its
+                       thread waits on the other port. The older group renames
                        first, and of two accepted in one cycle port 0's. A
                        waiting group goes before any newer group of its thread.
 ``BEGIN_HELD``         A begin while ``sts_begin_hold[t]`` is 1, or in the
@@ -388,11 +399,15 @@ Error                  Outcome
                        which the free reaches the pool.
 ``RETIRE``             A non-squash slot of a thread while it is replaying, or
                        a fifth slot of one thread in one cycle. The slot is
-                       ignored: no map changes and no tag is freed.
+                       ignored: no map changes and no tag is freed. Squash
+                       slots count toward the four slots of their thread.
 ``EVENTS``             Commit and abort of one thread in one cycle: the abort
                        is taken and the commit ignored. An abort or flush while
                        the thread is busy, or in the cycle after its previous
-                       abort or flush: see transactions.
+                       abort or flush: see transactions. Abort and flush of
+                       one thread in one cycle are taken as the abort, without
+                       an error. A commit or begin while a flush of the thread
+                       is in progress is handled as at any other time.
 =====================  =======================================================
 
 A commit outside a transaction does nothing.
@@ -402,27 +417,30 @@ Resets
 
 ``rst_n`` resets the core domain: maps, pool, log and queue pointers,
 controller and pipelines. Groups inside the unit are lost. ``presetn`` resets
-the APB registers to their defaults. Each reset is synchronized to its own
-clock and may be applied alone.
+the APB domain. Each reset is synchronized to its own clock and may be applied
+alone.
 
 While the core domain is in reset, ``dec_ready``, ``ren_valid``, ``sts_`` and
 ``dec_thread_hold`` outputs are 0, except ``sts_rename_hold``, which is 1.
-Retire inputs are ignored. After either reset ends, every configuration
+Retire inputs are ignored. While the APB domain is in reset, from at most four
+``pclk`` cycles after ``presetn`` falls, ``dec_ready`` is 0 and
+``sts_rename_hold`` is 1 as well. After either reset ends, every configuration
 register is sent to the core domain again. ``dec_ready`` stays 0 and
 ``sts_rename_hold`` 1 until that is done.
 
-A core reset alone leaves the APB registers as they are. An APB access that
-needs the core domain (reads of core status, writes to ``ERRORS``) while the
-core is in reset completes with ``apb_pslverr`` 1 and read data 0. An APB reset
-alone returns the registers to their defaults, after which the core takes them
-again as above.
+A core reset clears ``ERRORS`` and leaves the configuration registers as they
+are. An APB reset alone returns the configuration registers to their defaults
+and leaves ``ERRORS`` as it is. An APB access that needs the core domain (reads
+of core status, writes to ``ERRORS``) while the core is in reset completes with
+``apb_pslverr`` 1 and read data 0.
 
 APB registers
 -------------
 
 Every access completes in two or more ``pclk`` cycles (``apb_pready`` may be
 held low). Offsets not listed read 0 and ignore writes without an error.
-``apb_pstrb`` selects the bytes written.
+Writes to RO registers are ignored without an error. ``apb_pstrb`` selects the
+bytes written. ``apb_paddr[1:0]`` is ignored.
 
 ========  ===============  ======  ==========  =================================
 Offset    Name             Access  Reset       Content
@@ -431,7 +449,8 @@ Offset    Name             Access  Reset       Content
 0x004     ``HOLD_LEVEL``   RW      24          [9:0] rename holds below this
 0x008     ``ABORT_LEVEL``  RW      12          [9:0] abort request below this
 0x00C     ``ABORT_DELAY``  RW      256         [15:0] cycles below the hold level
-0x010     ``LOG_RESERVE``  RW      32          [9:0] free log entries kept
+0x010     ``LOG_RESERVE``  RW      32          [9:0] free log entries kept,
+                                               must be at most 512
 0x020     ``FREE_COUNT``   RO      256         [9:0] tags in the pool (core)
 0x024     ``ERRORS``       RW1C    0           sticky protocol errors (core)
 0x028     ``TXN``          RO      0           [7:0] in transaction, [15:8]
@@ -440,8 +459,15 @@ Offset    Name             Access  Reset       Content
 ========  ===============  ======  ==========  =================================
 
 ``ERRORS`` bits: 0 ``SAME_THREAD``, 1 ``BEGIN_HELD``, 2 ``LOG_OVERFLOW``, 3
-``DOUBLE_FREE``, 4 ``RETIRE``, 5 ``EVENTS``. Core registers are read from a
-snapshot taken in the core domain when the access starts. With no other
-transfer under way between the domains, the access starts at the ``pclk`` edge
-that ends its setup phase, and the snapshot holds the core registers of the
-``clk`` cycle that ends at the third ``clk`` edge after it.
+``DOUBLE_FREE``, 4 ``RETIRE``, 5 ``EVENTS``. A write to ``ERRORS`` clears, of
+the bits written as 1, exactly those that a read started at the same ``pclk``
+edge would return. A bit set later stays set.
+
+Core registers are read from a snapshot taken in the core domain when the
+access starts. With no other transfer under way between the domains and no
+configuration waiting to be sent, the access starts at the ``pclk`` edge that
+ends its setup phase. Otherwise the access starts at the first ``pclk`` edge,
+from that one on, at which no earlier transfer is under way between the domains
+and no configuration is waiting to be sent. The snapshot holds the core
+registers of the ``clk`` cycle that ends at the third ``clk`` edge after the
+edge at which the access starts.

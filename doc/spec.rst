@@ -244,11 +244,15 @@ Tags return to the pool on sixteen lanes a cycle:
 * Two shared drain and replay ports of four tags each, granted to two slices a
   cycle, replays before drains and round robin within each kind.
 
-While two or fewer threads drain or replay, each moves four entries a cycle,
-and the queues can return eight tags a cycle, the rename rate. With three or
-more active they take turns. Four tags a cycle for each of the eight slices
-would need 32 lanes into the bitmap, which would cost more than the rest of the
-top.
+While two or fewer threads drain or replay, each moves four entries a cycle.
+With three or more active they take turns. A drain transfer carries the
+committed entries of one word, so the two ports return at most eight tags a
+cycle, and fewer when committed entries start or end inside words. When nearly
+every retired tag is deferred, as in B0 with every thread in back-to-back short
+transactions, rename cannot outrun the ports, and it runs below eight a cycle
+unless the transactions commit whole words. Four tags a cycle for each of the
+eight slices would need 32 lanes into the bitmap, which would cost more than
+the rest of the top.
 
 Transactions
 ------------
@@ -409,11 +413,13 @@ Reset              Effect
 core (``rst_n``)   Maps, pool, prefetch slots, pointers, transaction state,
                    controller and both pipelines are reset and groups inside
                    the unit are lost. Log and queue macros are not cleared.
-                   APB registers keep their values. After the reset the
-                   configuration registers are sent again, and ``dec_ready``
-                   stays 0 and ``sts_rename_hold`` 1 until that is done.
-APB (``presetn``)  APB registers return to their defaults. The core domain is
-                   left running, waits at rename until the defaults have been
+                   ``ERRORS`` is cleared, and the configuration registers keep
+                   their values. After the reset the configuration registers
+                   are sent again, and ``dec_ready`` stays 0 and
+                   ``sts_rename_hold`` 1 until that is done.
+APB (``presetn``)  The configuration registers return to their defaults, and
+                   ``ERRORS`` keeps its value. The core domain is left
+                   running, waits at rename until the defaults have been
                    sent, and then goes on.
 =================  ============================================================
 

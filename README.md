@@ -46,7 +46,7 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 
 | target | limit | base revision | B0 revision | runs |
 |---|---|---|---|---|
-| renamed per cycle, workload | at least 7.99 | 8.000 | 8.000 | top-11 sign-off (slice), b0-7 |
+| renamed per cycle, bench workload run (full groups, threads 0 to 3 on port 0 and 4 to 7 on port 1, the four instructions of a group retired together in the cycle after it leaves, the last 5,100 of 10,100 cycles with every thread beginning a transaction as soon as allowed and committing it once its log reaches a target of 6 to 12 entries) | at least 7.99 | 8.000 | 8.000 | top-11 sign-off (slice), b0-7 |
 | rename latency, ready scheduler | at most 5 cycles | 4 | 4 | top-11 sign-off (slice), b0-7 |
 | lines and branches covered | 90% each | pass at both levels | pass (slice) | top-11, b0-7 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 (slice) | fn-3, b0-7 |
