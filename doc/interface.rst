@@ -273,7 +273,9 @@ further abort or flush of the thread while ``sts_replay_busy[t]`` is 1, nor in
 the cycle right after one, when the busy bit is not yet visible to it. Such an
 event is a protocol error (``EVENTS``). Its epoch flip and stale marks are
 applied as for any flush, but it starts no replay or copy of its own, so the
-thread's maps are those that the first event leaves.
+thread's maps are those that the first event leaves. Sent in the last busy
+cycle, it leaves ``sts_replay_busy[t]`` and ``dec_thread_hold[t]`` to fall at
+the release as they would without it.
 
 Flush epoch and stale groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,16 +356,22 @@ Tag pool and transaction controller
 
 The pool holds every tag that nobody owns. ``FREE_COUNT`` is its size.
 ``sts_rename_hold`` is 1 while ``FREE_COUNT`` is below ``HOLD_LEVEL``, and
-rename of both ports then waits. If it stays so for ``ABORT_DELAY`` cycles, or
-``FREE_COUNT`` falls below ``ABORT_LEVEL``, the unit requests an abort
+rename of both ports then waits. The pool is also under pressure while a group
+waits for tags that no prefetch slot can supply, because every bank with an
+empty slot has no free tag (see the specification, Tag pool). This can happen
+with ``FREE_COUNT`` above ``HOLD_LEVEL`` when nearly every free tag lies in one
+bank, and it holds no rename. If the pressure lasts for ``ABORT_DELAY`` cycles,
+or ``FREE_COUNT`` falls below ``ABORT_LEVEL``, the unit requests an abort
 (``sts_abort_req[t]`` with cause 0) of the thread with the most log entries,
-the lowest index on a tie. Only threads in a transaction, not replaying and not
-already asked are eligible, and only if the largest log is not empty. A thread
+the lowest index on a tie. Only threads in a transaction, not replaying and
+without a pool request of their own open are eligible, and only if the largest
+log is not empty. A thread
 with a capacity request open is eligible for the pool request, and then shows
 cause 1. One such request is open at a time. It is closed by the thread's next
 commit, abort or release from a replay, and the core ignores a request for a
-transaction that has already ended. The delay count starts again when the
-request closes or the count reaches ``HOLD_LEVEL``.
+transaction that has already ended. A thread whose request closes while its
+transaction stays open, as at the release of a flush, is eligible again. The
+delay count starts again when the request closes or the pressure ends.
 
 With every thread at rest the pool holds 256 tags. ``HOLD_LEVEL`` must be
 set at or below that, because a higher level holds rename for good while every
@@ -397,8 +405,10 @@ Error                  Outcome
 ``DOUBLE_FREE``        See the pool. The free is ignored, and the bit is in
                        ``ERRORS`` from the third cycle after the one in
                        which the free reaches the pool.
-``RETIRE``             A non-squash slot of a thread while it is replaying, or
-                       a fifth slot of one thread in one cycle. The slot is
+``RETIRE``             A non-squash slot of a thread in a cycle in which its
+                       ``sts_replay_busy`` bit is 1, the last such cycle
+                       included, or a fifth slot of one thread in one
+                       cycle. The slot is
                        ignored: no map changes and no tag is freed. Squash
                        slots count toward the four slots of their thread.
 ``EVENTS``             Commit and abort of one thread in one cycle: the abort
@@ -440,7 +450,14 @@ APB registers
 Every access completes in two or more ``pclk`` cycles (``apb_pready`` may be
 held low). Offsets not listed read 0 and ignore writes without an error.
 Writes to RO registers are ignored without an error. ``apb_pstrb`` selects the
-bytes written. ``apb_paddr[1:0]`` is ignored.
+bytes written. ``apb_paddr[1:0]`` is ignored. A configuration write completes
+without waiting for the core domain, unless an earlier configuration transfer
+is still under way, and then it waits for that transfer. With no other
+transfer between the domains under way and no further configuration write
+right after it, the core uses the new value from at most three ``pclk`` cycles
+after the write completes. Otherwise the configuration is sent, with every
+value written so far, once the channel is free and no configuration write is
+selected.
 
 ========  ===============  ======  ==========  =================================
 Offset    Name             Access  Reset       Content

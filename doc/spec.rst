@@ -165,9 +165,14 @@ decision only selects among them.
 
 A bank that runs dry leaves its two slots empty and the other banks go on. Note
 that a group with n destinations needs valid slots in at least half as many
-banks, rounded up. If nearly every free tag sat in one bank, a group of three
-or four destinations would wait although ``FREE_COUNT`` is above ``HOLD_LEVEL``.
-No run has shown this, and the controller does not act on it.
+banks, rounded up. When nearly every free tag sits in one bank, a group of
+three or four destinations waits although ``FREE_COUNT`` is above
+``HOLD_LEVEL``. Tags deferred by an open transaction then come back only by its
+commit or abort, so the wait can last for good. The pool therefore flags when
+no empty slot can refill (every bank with an empty slot has an empty bitmap),
+and rename flags when a port head that could otherwise go alone waits for
+tags. The controller registers the two together as a starved prefetch and
+treats it as pool pressure, as below.
 
 ``FREE_COUNT`` counts the bitmap and the valid prefetch slots. It is a
 population count built from balanced adder trees and registered in two stages
@@ -218,15 +223,20 @@ r+4    R5     top     bitmap update at the end of the cycle, first stage of the
 =====  =====  ======  ==========================================================
 
 In R2 the top selects, for each slice, the slots that are valid, not squash, of
-its thread, among the first four of that thread in the cycle, while the thread
-is not replay-busy. It flags ``RETIRE`` for the others. Begin while held or in
+its thread, among the first four of that thread in the cycle, whose thread was
+not replay-busy in R1. Replay-busy is the ``sts_replay_busy`` bit of the slot's
+own cycle on ``ret_``, registered with the slot, because the busy register may
+fall at the end of that cycle. It flags ``RETIRE`` for the others. Begin while held or in
 the cycle after the thread's previous begin is dropped and flagged
 (``BEGIN_HELD``), and commit with abort in one cycle becomes abort alone
 (``EVENTS``). An abort or flush that reaches R1 while its thread is replay-busy
 (``sts_replay_busy`` 1 in the cycle in which it was on ``ret_``) also flags
 ``EVENTS``. It flips the epoch and marks stale groups as any flush does, but it
 is not passed to the slice, so it starts no replay or copy and leaves the
-thread's busy, replay and transaction state as they were.
+thread's busy, replay and transaction state as they were. The taken abort and
+flush are registered in R1 apart from the raw events, and ``sts_replay_busy``,
+``dec_thread_hold`` and the controller's eligibility are formed from the taken
+ones, so an ignored event in the last busy cycle does not extend them.
 
 In R3 the slice applies begin before the slots and commit, abort or flush after
 them. For each selected slot in slot order, the old tag is the retirement map
@@ -352,16 +362,20 @@ Transaction controller
 The controller at the top compares ``FREE_COUNT`` with the APB levels.
 
 * Below ``HOLD_LEVEL``, ``sts_rename_hold`` is 1 and both ports wait.
-* If the count stays below ``HOLD_LEVEL`` for ``ABORT_DELAY`` cycles, or falls
-  below ``ABORT_LEVEL``, it requests an abort (cause 0) of the eligible thread
-  with the most log entries, the lowest index on a tie, and only if that log is
-  not empty.
+* The pool is under pressure while the count is below ``HOLD_LEVEL`` or the
+  prefetch is starved (see Tag pool). A starved prefetch holds no rename.
+* If the pressure lasts for ``ABORT_DELAY`` cycles, or the count falls below
+  ``ABORT_LEVEL``, it requests an abort (cause 0) of the eligible thread with
+  the most log entries, the lowest index on a tie, and only if that log is not
+  empty.
 
-A thread is eligible while it is in a transaction, not replaying and not
-already asked. One pool request is open at a time. It is closed by the thread's
-next commit, abort or release from a replay, and the core ignores a request for
-a transaction that has ended. The delay count restarts when the request closes
-or the count reaches ``HOLD_LEVEL`` again. Without the rule on an empty log,
+A thread is eligible while it is in a transaction, not replaying, not taking a
+flush and without a pool request of its own open. One pool request is open at a
+time. It is closed by the thread's next commit, abort or release from a
+replay, and the core ignores a request for a transaction that has ended. A
+request closed by the release of a flush leaves the transaction open and the
+thread eligible again. The delay count restarts when the request closes or the
+pressure ends. Without the rule on an empty log,
 pool pressure from tags in flight alone would abort thread 0 after each abort
 delay.
 
@@ -377,8 +391,9 @@ specification. Configuration (``HOLD_LEVEL``, ``ABORT_LEVEL``, ``ABORT_DELAY``,
 handshake through ``rat_sync``, with the data held stable while the request is
 up. A read of a core register (``FREE_COUNT``, ``ERRORS``, ``TXN``,
 ``LOG_COUNT``) requests a snapshot taken in the core domain when the access
-starts, and a write to ``ERRORS`` crosses the same way. ``apb_pready`` stays
-low until the handshake is acknowledged.
+starts, and a write to ``ERRORS`` crosses the same way. For these two accesses
+``apb_pready`` stays low until the handshake is acknowledged. A configuration
+write waits only while an earlier configuration transfer is under way.
 
 The APB domain keeps a synchronized copy of the core reset. An access that
 needs the core domain while that copy shows the core in reset, including one
@@ -654,6 +669,14 @@ In ``func`` no scan port carries a timed path. ``scan_in`` drives only the scan
 inputs of flops, and each ``scan_out`` is gated by ``test_mode``. Clock gates
 are ``ICG`` cells behind ``rat_clock_gate``, with SE on ``scan_en`` so that
 gated registers shift.
+
+The ``shift`` constraints leave ``scan_en`` free instead of holding it at 1,
+because OpenSTA passes no clock edge through an ICG whose SE is a constant 1
+and would leave every gated register untimed. Functional paths are then timed
+at the shift period as well. In the slice ``scan_en`` has the 4 ns budget of
+every port. At the top it loads flops of both clocks, which keep no phase to
+each other in shift, so it is bounded to 1.25 ns like the resets, and the
+flow times it to that bound.
 
 Scan
 ----

@@ -73,6 +73,8 @@ module rat_top
   // decode input stage
   logic [1:0]   accept;
   logic [1:0]   go;
+  logic         tag_wait;
+  logic         refill_none;
   logic [1:0]   head_valid;
   logic [1:0]   head_stale;
   logic [3:0]   head_age;
@@ -247,6 +249,7 @@ module rat_top
     .tags_for_both     (tags_for_both),
     .dst_tag           (dst_tag),
     .go                (go),
+    .tag_wait          (tag_wait),
     .stale_now         (stale_now),
     .rn_valid          (rn_valid),
     .rn_stale          (rn_stale),
@@ -268,6 +271,7 @@ module rat_top
     .tags_for1     (tags_for1),
     .tags_for_both (tags_for_both),
     .dst_tag       (dst_tag),
+    .refill_none   (refill_none),
     .lane_valid    (lane_valid),
     .lane_tag      (lane_tag),
     .free_count    (free_count),
@@ -317,7 +321,7 @@ module rat_top
     .ret_commit       (ret_commit),
     .ret_abort        (ret_abort),
     .ret_flush        (ret_flush),
-    .busy             (busy),
+    .replay_busy      (sts_replay_busy),
     .begin_held       (begin_held),
     .rt_valid         (rt_valid),
     .rt_name          (rt_name),
@@ -386,10 +390,12 @@ module rat_top
     .free_count      (free_count),
     .st_log_count    (st_log_count),
     .in_txn          (in_txn),
+    .tag_wait        (tag_wait),
+    .refill_none     (refill_none),
     .busy            (busy),
-    .flush_now       (flush_now),
     .rt_commit       (rt_commit),
     .rt_abort        (rt_abort),
+    .rt_flush        (rt_flush),
     .copy_done       (st_copy_done),
     .rename_hold     (rename_hold),
     .log_count       (log_count),

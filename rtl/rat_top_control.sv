@@ -10,13 +10,15 @@ module rat_top_control
   input  logic [15:0]  abort_delay,
   input  logic [9:0]   log_reserve,
   input  logic [9:0]   free_count,
+  input  logic         tag_wait,
+  input  logic         refill_none,
 
   input  logic [79:0]  st_log_count,
   input  logic [7:0]   in_txn,
   input  logic [7:0]   busy,
-  input  logic [7:0]   flush_now,
   input  logic [7:0]   rt_commit,
   input  logic [7:0]   rt_abort,
+  input  logic [7:0]   rt_flush,
   input  logic [7:0]   copy_done,
 
   output logic         rename_hold,
@@ -26,11 +28,12 @@ module rat_top_control
 );
 
   logic        low;
+  logic        starved;
+  logic        pressure;
   logic        trigger;
   logic [15:0] delay;
   logic [7:0]  pool_request;
   logic [7:0]  capacity_request;
-  logic [7:0]  asked;
   logic [7:0]  close;
   logic [7:0]  eligible;
   logic [7:0]  capacity_low;
@@ -44,15 +47,18 @@ module rat_top_control
   end
 
   // rename hold and abort delay
+  // a group that waits for tags while no empty prefetch slot can refill waits until tags are freed, so the
+  // delay counts it as pool pressure although FREE_COUNT may be above HOLD_LEVEL
   assign low = free_count < hold_level;
+  assign pressure = low | starved;
   assign request_open = |pool_request;
   assign close = rt_commit | rt_abort | copy_done;
-  assign trigger = !request_open & ((low & (delay >= abort_delay)) | (free_count < abort_level));
+  assign trigger = !request_open & ((pressure & (delay >= abort_delay)) | (free_count < abort_level));
 
   // largest log among eligible threads, lowest index on a tie
   // the log counts are compared pairwise straight from their registers, and eligibility, which
   // arrives late from the R1 events and the slices, only masks the result
-  assign eligible = in_txn & ~busy & ~flush_now & ~asked & ~close;
+  assign eligible = in_txn & ~busy & ~rt_flush & ~pool_request & ~close;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
@@ -81,14 +87,15 @@ module rat_top_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rename_hold <= 1'b1;
+      starved <= 1'b0;
       delay <= '0;
       pool_request <= '0;
       capacity_request <= '0;
-      asked <= '0;
     end
     else begin
       rename_hold <= low | !config_valid;
-      if (!low || |(pool_request & close)) begin
+      starved <= tag_wait & refill_none;
+      if (!pressure || |(pool_request & close)) begin
         delay <= '0;
       end
       else if (delay != 16'hffff) begin
@@ -97,11 +104,9 @@ module rat_top_control
       for (int t = 0; t < THREADS; t++) begin
         if (trigger && winner[t]) begin
           pool_request[t] <= 1'b1;
-          asked[t] <= 1'b1;
         end
         else begin
           pool_request[t] <= pool_request[t] & !close[t];
-          asked[t] <= asked[t] & in_txn[t];
         end
       end
       capacity_request <= capacity_low & in_txn & ~busy & ~close;

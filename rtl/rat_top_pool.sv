@@ -12,6 +12,7 @@ module rat_top_pool
   output logic         tags_for1,
   output logic         tags_for_both,
   output logic [79:0]  dst_tag,
+  output logic         refill_none,
 
   input  logic [15:0]  lane_valid,
   input  logic [159:0] lane_tag,
@@ -359,6 +360,9 @@ module rat_top_pool
   end
 
   assign valid_next = valid_if[go];
+
+  // no empty slot can refill from its bank
+  assign refill_none = !(|(valid_if[0] & ~slot_valid));
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin

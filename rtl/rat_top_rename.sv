@@ -27,6 +27,7 @@ module rat_top_rename
   input  logic [79:0]  dst_tag,
 
   output logic [1:0]   go,
+  output logic         tag_wait,
   output logic [1:0]   stale_now,
 
   output logic [7:0]   rn_valid,
@@ -71,6 +72,9 @@ module rat_top_rename
   // port 0 counts first against the prefetched tags
   assign go[0] = ready[0] & tags_for0;
   assign go[1] = ready[1] & (go[0] ? tags_for_both : tags_for1);
+
+  // a head that could go alone but for its tags
+  assign tag_wait = (ready[0] & !tags_for0) | (ready[1] & !tags_for1);
 
   // steering to the slice of the group's thread
   always_comb begin

@@ -14,7 +14,7 @@ module rat_top_retire
   input  logic [7:0]   ret_abort,
   input  logic [7:0]   ret_flush,
 
-  input  logic [7:0]   busy,
+  input  logic [7:0]   replay_busy,
   input  logic [7:0]   begin_held,
 
   output logic [63:0]  rt_valid,
@@ -49,24 +49,34 @@ module rat_top_retire
   logic [79:0] squash_late_tag;
   logic        retire_bad;
   logic [7:0]  event_stray;
+  logic [7:0]  abort_taken;
+  logic [7:0]  flush_taken;
+  logic [7:0]  slot_busy;
 
   // R1 registers, retire inputs straight in
+  // slots and events are judged by the replay-busy status of their own cycle on ret_
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      slot_busy <= '0;
       event_begin <= '0;
       event_commit <= '0;
       event_abort <= '0;
       event_flush <= '0;
       event_stray <= '0;
+      abort_taken <= '0;
+      flush_taken <= '0;
     end
     else begin
       valid <= ret_valid;
+      slot_busy <= replay_busy;
       event_begin <= ret_begin;
       event_commit <= ret_commit;
       event_abort <= ret_abort;
       event_flush <= ret_flush;
-      event_stray <= (ret_abort | ret_flush) & (busy | event_abort | event_flush);
+      event_stray <= (ret_abort | ret_flush) & replay_busy;
+      abort_taken <= ret_abort & ~replay_busy;
+      flush_taken <= ret_flush & ~ret_abort & ~replay_busy;
     end
   end
 
@@ -96,7 +106,7 @@ module rat_top_retire
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       for (int i = 0; i < RETIRE; i++) begin
-        rt_valid[t*RETIRE+i] = valid[i] & (slot_thread[i] == 3'(t)) & !squash[i] & first_four[i] & !busy[t];
+        rt_valid[t*RETIRE+i] = valid[i] & (slot_thread[i] == 3'(t)) & !squash[i] & first_four[i] & !slot_busy[t];
       end
     end
   end
@@ -106,7 +116,7 @@ module rat_top_retire
     for (int i = 0; i < RETIRE; i++) begin
       squash_now[i] = valid[i] & squash[i] & first_four[i];
       squash_now_tag[i*TAG_W +: TAG_W] = squash_now[i] ? rt_tag[i*TAG_W +: TAG_W] : '0;
-      retire_bad = retire_bad | (valid[i] & (!first_four[i] | (!squash[i] & busy[slot_thread[i]])));
+      retire_bad = retire_bad | (valid[i] & (!first_four[i] | (!squash[i] & slot_busy[slot_thread[i]])));
     end
   end
 
@@ -114,8 +124,8 @@ module rat_top_retire
   // an abort or flush that meets its thread replay-busy goes no further than the epoch and stale marks
   assign rt_begin = event_begin & ~begin_held;
   assign rt_commit = event_commit & ~event_abort;
-  assign rt_abort = event_abort & ~event_stray;
-  assign rt_flush = event_flush & ~event_abort & ~event_stray;
+  assign rt_abort = abort_taken;
+  assign rt_flush = flush_taken;
 
   // squash lanes meet the slices' free lanes two cycles later
   always_ff @(posedge clk) begin

@@ -63,10 +63,10 @@ module rat_top_thread
     end
   end
 
-  // status one gate after registers, the R1 event covering the first cycle
+  // status one gate after registers, the taken R1 event covering the first cycle
   assign flush_now = event_abort | event_flush;
   assign sts_begin_hold = hold | event_begin;
-  assign sts_replay_busy = busy | event_abort | event_flush;
-  assign dec_thread_hold = busy | event_abort | event_flush;
+  assign sts_replay_busy = busy | stop;
+  assign dec_thread_hold = busy | stop;
 
 endmodule

@@ -554,6 +554,19 @@ package rat_model;
       replay_active[t] = 1;
     endfunction
 
+    // an abort or flush that meets its thread replay-busy flips the epoch and marks stale groups, and nothing more
+    function void take_stray(int t);
+      rat_flush record = new();
+      record.thread = t;
+      record.cycle = now;
+      record.old_epoch = unit_epoch[t];
+      unit_epoch[t] = !unit_epoch[t];
+      history[t].push_back(record);
+      if (history[t].size() > 16)
+        void'(history[t].pop_front());
+      errors_must[EVENTS] = 1;
+    endfunction
+
     function void apply_retire(logic [7:0] valid, logic [23:0] thread, logic [47:0] name, logic [79:0] tag,
                                logic [7:0] squash_slot, logic [7:0] begins, logic [7:0] commits,
                                logic [7:0] aborts, logic [7:0] flushes, logic [7:0] hold_seen, logic [7:0] busy_seen);
@@ -597,11 +610,14 @@ package rat_model;
 
       for (int t = 0; t < THREADS; t++) begin
         bit commit = commits[t];
+        bit stray = (aborts[t] || flushes[t]) && busy_seen[t];
         if (commit && aborts[t]) begin
           errors_must[EVENTS] = 1;
           commit = 0;
         end
-        if (aborts[t]) begin
+        if (stray)
+          take_stray(t);
+        if (aborts[t] && !stray) begin
           int entries = log_name[t].size();
           if (in_txn[t]) begin
             replay(t);
@@ -614,7 +630,7 @@ package rat_model;
             take_flush(t, 0);
           end
         end
-        else if (flushes[t]) begin
+        else if (flushes[t] && !stray) begin
           take_flush(t, 0);
         end
         else if (commit && in_txn[t]) begin

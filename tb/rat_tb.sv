@@ -182,6 +182,14 @@ module rat_tb;
   longint crafted_sent;
   int keep_residue;
 
+  // illegal retire input while a thread is replay-busy
+  int busy_slot_thread;
+  int busy_slots_sent;
+  int stray_thread;
+  longint stray_at;
+  bit stray_is_flush;
+  longint stray_sent;
+
   // traffic knobs
   bit offer_on;
   int offer_percent;
@@ -230,6 +238,7 @@ module rat_tb;
   longint txn_started [THREADS];
   longint hold_fall [THREADS];
   longint hold_rise [THREADS];
+  longint busy_fall [THREADS];
   longint request_rise [THREADS];
   int request_order [$];
 
@@ -586,6 +595,14 @@ module rat_tb;
     aborts = 0;
     flushes = 0;
     for (int t = 0; t < THREADS; t++) begin
+      if (t == stray_thread && cycle == stray_at && seen_replay_busy[t]) begin
+        doom_thread(t);
+        flip_epoch(t);
+        aborts[t] = !stray_is_flush;
+        flushes[t] = stray_is_flush;
+        stray_sent = cycle;
+        continue;
+      end
       if (pending_flush[t] == cycle) begin
         aborts[t] = pending_is_abort[t];
         flushes[t] = !pending_is_abort[t];
@@ -682,6 +699,18 @@ module rat_tb;
       return;
     end
 
+    // a slot that names the thread's current mapping frees a mapped tag if it is not ignored
+    if (busy_slot_thread >= 0 && seen_replay_busy[busy_slot_thread]) begin
+      int t = busy_slot_thread;
+      ret_valid[slot] = 1;
+      ret_thread[slot*3 +: 3] = 3'(t);
+      ret_name[slot*6 +: 6] = 6'(3);
+      ret_tag[slot*10 +: 10] = 10'(model.ret_map[t][3]);
+      slot++;
+      count[t]++;
+      busy_slots_sent++;
+    end
+
     for (int i = 0; i < THREADS; i++) begin
       int t = (start + i) % THREADS;
       bit blocked = thread_busy(t) || aborts[t] || flushes[t] || pending_flush[t] >= cycle;
@@ -766,11 +795,14 @@ module rat_tb;
       abort_at[t] = -1;
       hold_fall[t] = -1;
       hold_rise[t] = -1;
+      busy_fall[t] = -1;
       request_rise[t] = -1;
     end
     crafted.delete();
     captured.delete();
     parked.delete();
+    busy_slot_thread = -1;
+    stray_thread = -1;
     forced[0].delete();
     forced[1].delete();
     inside_destinations = 0;
@@ -870,6 +902,8 @@ module rat_tb;
         hold_fall[t] = cycle;
       if (!seen_begin_hold[t] && sts_begin_hold[t])
         hold_rise[t] = cycle;
+      if (seen_replay_busy[t] && !sts_replay_busy[t])
+        busy_fall[t] = cycle;
       if (!seen_abort_req[t] && sts_abort_req[t]) begin
         request_rise[t] = cycle;
         request_order.push_back(t);
@@ -1811,6 +1845,101 @@ module rat_tb;
     check_core_registers("after a bank of the pool ran dry");
   endtask
 
+  function automatic rat_group full_group(int t, int destinations, int first_name);
+    rat_group g = new();
+    g.port = 0;
+    g.thread = t;
+    for (int s = 0; s < GROUP; s++) begin
+      g.slot_valid[s] = 1;
+      g.dst_valid[s] = s < destinations;
+      g.dst_name[s] = (first_name + s) % MAP_ENTRIES;
+    end
+    return g;
+  endfunction
+
+  // Rounds of one four-destination group of thread 1 inside a transaction: its instructions retire in
+  // order up to the first whose tag lies in bank b, the thread flushes, and the rest are squashed. Every
+  // free tag then lies in bank b, with FREE_COUNT above HOLD_LEVEL and the other tags deferred in the log.
+  // A group of four destinations then cannot take tags until the controller has the transaction aborted.
+  // Bank b is the one with the most free tags, and HOLD_LEVEL is set below them.
+  task automatic starve_bank();
+    int t = 1;
+    int b = 0;
+    int rounds = 0;
+    int retired;
+    int waited;
+    longint started;
+    restore_traffic();
+    offer_on = 0;
+    retire_on = 0;
+    squash_on = 0;
+    react_abort_request = 0;
+    quiesce();
+    retire_on = 0;
+    squash_on = 0;
+    for (int i = 1; i < 8; i++)
+      if (free_in_bank(i) > free_in_bank(b))
+        b = i;
+    configure(HOLD_LEVEL_ADDRESS, 12);
+    begin_transaction(t);
+    while (model.free_count > free_in_bank(b) && rounds < 200) begin
+      int size = model.free_count - free_in_bank(b) >= 2 ? 4 : 2;
+      capture_mask[t] = 1;
+      captured.delete();
+      scripted.push_back(full_group(t, size, 4 * rounds));
+      waited = 0;
+      while (captured.size() < size && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      capture_mask[t] = 0;
+      if (captured.size() < size) begin
+        model.report($sformatf("bench: starving group %0d came out with %0d destinations", rounds, captured.size()));
+        break;
+      end
+      retired = 0;
+      while (retired < size && captured[retired].tag % 8 != b) begin
+        crafted.push_back(crafted_slot(t, captured[retired].name, captured[retired].tag, 0));
+        retired++;
+      end
+      while (crafted.size() > 0)
+        @(posedge clk);
+      send_event(t, 0, 0, 1);
+      wait_release(t, 500);
+      for (int i = retired; i < size; i++)
+        crafted.push_back(crafted_slot(t, captured[i].name, captured[i].tag, 1));
+      captured.delete();
+      while (crafted.size() > 0)
+        @(posedge clk);
+      // the pool's bank pointer turns every cycle, so the rounds start in every phase of it
+      wait_cycles(4 + rounds % 8);
+      rounds++;
+    end
+    $display("bank %0d: all %0d free tags after %0d rounds, log of thread %0d %0d entries", b, model.free_count,
+             rounds, t, model.log_count(t));
+    if (model.free_count != free_in_bank(b) || model.free_count < model.hold_level + 8)
+      model.report($sformatf("bench: %0d free tags, %0d in bank %0d", model.free_count, free_in_bank(b), b));
+    apb_expect(FREE_COUNT_ADDRESS, model.free_count, 0, "FREE_COUNT with every free tag in one bank");
+
+    // two destinations still rename, four wait until the request has the transaction aborted
+    scripted.push_back(full_group(t, 2, 40));
+    wait_groups_out(200);
+    started = cycle;
+    scripted.push_back(full_group(t, 4, 44));
+    expect_request(t, started, model.abort_delay + 100, "group waiting on a prefetch that cannot refill");
+    if (port_queue[0].size() == 0 && scripted.size() == 0)
+      model.report("bench: the four-destination group renamed before the abort");
+    send_event(t, 0, 1, 0);
+    wait_release(t, 500);
+    wait_groups_out(500);
+    retire_on = 1;
+    squash_on = 1;
+    react_abort_request = 1;
+    quiesce();
+    configure(HOLD_LEVEL_ADDRESS, 24);
+    check_core_registers("after the starved prefetch");
+  endtask
+
   task automatic test_pool();
     int sizes [4];
     longint started;
@@ -1897,8 +2026,41 @@ module rat_tb;
     react_abort_request = 1;
     quiesce();
     check_core_registers("after the controller requests");
+
+    // a request closed by the release of a flush inside the transaction is raised again after the delay
+    txn_limit[2] = 12;
+    begin_transaction(2);
+    port_threads[0] = 8'h04;
+    port_threads[1] = 8'h04;
+    offer_on = 1;
+    wait_log(2, 12, 2000);
+    offer_on = 0;
+    wait_groups_out(1000);
+    wait_cycles(40);
+    react_abort_request = 0;
+    configure(ABORT_DELAY_ADDRESS, 40);
+    apb_set(HOLD_LEVEL_ADDRESS, 1000);
+    model.hold_level = 1000;
+    expect_request(2, cycle, 400, "abort delay 40");
+    wait_cycles(3);
+    send_event(2, 0, 0, 1);
+    wait_release(2, 500);
+    started = cycle;
+    expect_request(2, started, 20 * 40 + 200, "abort delay after a flush released the request");
+    if (request_rise[2] - started < 36 || request_rise[2] - started > 40 + 2 * SLACK)
+      model.report($sformatf("abort delay 40 after the release in cycle %0d: request in cycle %0d", started,
+                             request_rise[2]));
+    send_event(2, 0, 1, 0);
+    wait_release(2, 500);
+    expect_no_request(200, "hold level above the pool after the abort");
+    configure(HOLD_LEVEL_ADDRESS, 24);
+    configure(ABORT_DELAY_ADDRESS, 256);
+    txn_limit[2] = LOG_DEPTH - 32;
+    react_abort_request = 1;
+    quiesce();
     crossing_requests();
     dry_bank(3);
+    starve_bank();
 
     // only slot 0 writes, 2,000 groups without a transaction and 2,000 with
     restore_traffic();
@@ -2418,6 +2580,70 @@ module rat_tb;
     wait_release(3, 500);
     expect_error_bit(RETIRE_ERROR, "retire during a replay");
     quiesce();
+
+    // a non-squash slot in every replay-busy cycle, the last one included, after an abort and after a flush
+    for (int kind = 0; kind < 2; kind++) begin
+      restore_traffic();
+      stream_thread(0, 6);
+      offer_on = 1;
+      txn_limit[6] = 20;
+      if (kind == 0)
+        begin_transaction(6);
+      wait_log(6, 20 * (1 - kind), 3000);
+      wait_cycles(30);
+      offer_on = 0;
+      wait_groups_out(1000);
+      busy_slots_sent = 0;
+      busy_slot_thread = 6;
+      send_event(6, 0, kind == 0, kind == 1);
+      wait_release(6, 500);
+      busy_slot_thread = -1;
+      if (busy_slots_sent < 2)
+        model.report($sformatf("bench: %0d retire slots sent while thread 6 was replay-busy", busy_slots_sent));
+      expect_error_bit(RETIRE_ERROR, kind == 0 ? "retire slots in every cycle of an abort's replay"
+                                               : "retire slots in every cycle of a flush's copy");
+      check_core_registers(kind == 0 ? "after retire slots through an abort" : "after retire slots through a flush");
+      quiesce();
+    end
+
+    // An abort or flush in a busy cycle is ignored. Sent k cycles into the replay of an abort, for k up to
+    // past the release, it must leave sts_replay_busy to fall with the begin hold at the release.
+    begin
+      bit last_hit = 0;
+      for (int k = 1; k <= 24 && !(last_hit && stray_sent < 0); k++) begin
+        longint busy_from;
+        restore_traffic();
+        stream_thread(0, 7);
+        offer_on = 1;
+        txn_limit[7] = 6;
+        begin_transaction(7);
+        wait_log(7, 6, 3000);
+        offer_on = 0;
+        wait_groups_out(1000);
+        send_event(7, 0, 1, 0);
+        while (!seen_replay_busy[7])
+          @(posedge clk);
+        busy_from = cycle;
+        stray_sent = -1;
+        stray_is_flush = k % 2 == 0;
+        stray_at = busy_from + k;
+        stray_thread = 7;
+        wait_release(7, 500);
+        wait_cycles(4);
+        stray_thread = -1;
+        if (stray_sent >= 0) begin
+          if (busy_fall[7] != hold_fall[7])
+            model.report($sformatf("thread 7: %s in busy cycle %0d, sts_replay_busy fell in cycle %0d and sts_begin_hold in %0d",
+                                   stray_is_flush ? "flush" : "abort", stray_sent, busy_fall[7], hold_fall[7]));
+          if (hold_fall[7] == stray_sent + 1)
+            last_hit = 1;
+          expect_error_bit(EVENTS, "abort or flush while replay-busy");
+        end
+        quiesce();
+      end
+      if (!last_hit)
+        model.report("bench: no ignored abort or flush fell in the last replay-busy cycle");
+    end
 
     // commit and abort in one cycle
     restore_traffic();
