@@ -6,10 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# test inputs
-# in scan shift every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 if {![info exists ::env(TIMING_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -35,6 +31,9 @@ set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # test and control
+# scan_en is timed as an input, not held at 1 by case analysis, because OpenSTA passes no clock edge through an ICG
+# whose SE is a constant 1 and would leave every gated register untimed; the functional paths are then timed at the
+# shift period as well
 set control_in [get_ports {scan_en test_mode rst_n slice_thread[*]}]
 set_input_delay {*}$core -max 4000 $control_in
 set_input_delay {*}$core -min 0 $control_in

@@ -83,6 +83,15 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold check on an asynchronous input, its first stage resolves the arrival
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# scan enable in the flow
+if {[info exists ::env(FLOW_TEST_FREE)]} {
+  # the flow times scan_en to the bound that shift mode holds it to, so that its tree is built for it
+  set_input_delay {*}$core 0 [get_ports scan_en]
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_en]
+  # as in shift mode
+  set_false_path -hold -from [get_ports scan_en]
+}
+
 # clock crossings
 # clk and pclk are asynchronous, and every crossing passes rat_sync or holds its data stable behind a synchronized handshake, so it is bounded to one core period
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

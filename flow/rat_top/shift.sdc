@@ -11,8 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
 # test_mode opens the scan_out gates
 set_case_analysis 1 [get_ports test_mode]
 
@@ -48,6 +46,15 @@ set_input_delay {*}$apb -max 4000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
+
+# scan enable
+# scan_en is bounded like the resets rather than held at 1 by case analysis, because OpenSTA passes no clock edge
+# through an ICG whose SE is a constant 1 and would leave every gated register untimed; it loads flops of both
+# clocks, which keep no phase to each other in shift
+set_input_delay {*}$core 0 [get_ports scan_en]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_en]
+# no hold check on an input that both clocks load, as for the resets
+set_false_path -hold -from [get_ports scan_en]
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
