@@ -92,6 +92,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_drt.tcl
+export TOP_DRT_CORES ?= 8
 # the first global route of the top (run top-3) took seven minutes an overflow iteration; ten iterations bound it,
 # and the detailed router takes what overflow is left
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
