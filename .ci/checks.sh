@@ -30,12 +30,12 @@ lane() {
 # function checks of both levels, beside the flow
 # the top has no floorplan in these runs, so no feed points
 unplaced=signoff/rat_top.unplaced.toml
-lane bench_top step bench_top signoff run signoff/rat_top.toml -j 2 --only lock,design,bench -D power_sources=$unplaced --out "$log/signoff_top"
+lane bench_top step bench_top signoff run signoff/rat_top.toml -j 2 --only lock,design,bench,coverage -D power_sources=$unplaced --out "$log/signoff_top"
 # the two mutant runs (base and B0) are the longest steps and start first, on four cores each: on two, their C++
 # build took 12 minutes and their runs 11 (B0, 28 minutes in all, the end of CI), while CI kept five cores busy on
 # average; at six, signoff 1.6d once failed to start a run ('Text file busy')
 lane mutants_top step mutants_top signoff run signoff/rat_top.toml -j 4 --only mutants -D power_sources=$unplaced --out "$log/signoff_top_mutants"
-lane bench_slice step bench_slice signoff run signoff/rat_slice.toml -j 2 --only lock,design,bench --out "$log/signoff_slice"
+lane bench_slice step bench_slice signoff run signoff/rat_slice.toml -j 2 --only lock,design,bench,coverage --out "$log/signoff_slice"
 
 # checks that need nothing built: the floorplan check's and the scan stitcher's bad cases, the four-state reset check
 lane slice_check_case step slice_check_case make slice-check-case
@@ -72,9 +72,9 @@ b0_checks() {
   step b0_sources make b0-sources || return 1
   step mutants_top_b0 signoff run signoff/rat_top_b0.toml -j 4 --only mutants -D power_sources=$unplaced -D frozen_names=signoff/rat_top_b0.no_eco.toml --out "$log/signoff_top_b0_mutants" > "$log/steps_mutants_top_b0.txt" &
   local mutants=$!
-  step bench_top_b0 signoff run signoff/rat_top_b0.toml -j 2 --only lock,design,bench -D power_sources=$unplaced -D frozen_names=signoff/rat_top_b0.no_eco.toml --out "$log/signoff_top_b0" > "$log/steps_bench_top_b0.txt" &
+  step bench_top_b0 signoff run signoff/rat_top_b0.toml -j 2 --only lock,design,bench,coverage -D power_sources=$unplaced -D frozen_names=signoff/rat_top_b0.no_eco.toml --out "$log/signoff_top_b0" > "$log/steps_bench_top_b0.txt" &
   local bench_top=$!
-  step bench_slice_b0 signoff run signoff/rat_slice_b0.toml -j 2 --only lock,design,bench -D frozen_names=signoff/rat_slice_b0.no_eco.toml --out "$log/signoff_slice_b0"
+  step bench_slice_b0 signoff run signoff/rat_slice_b0.toml -j 2 --only lock,design,bench,coverage -D frozen_names=signoff/rat_slice_b0.no_eco.toml --out "$log/signoff_slice_b0"
   local slice_status=$?
   wait $bench_top
   local top_status=$?
