@@ -333,8 +333,11 @@ one cycle:
 ==================================  ===========================================
 Requests                            Outcome
 ==================================  ===========================================
-push and drain read                 the push is taken and the drain reads in a
-                                    later cycle without a push
+push that completes a word, and     the push is taken and the drain reads in a
+drain read                          later cycle
+push into staging only, or one      both are taken
+that a full queue drops, and
+drain read
 abort and drain read                the abort's reload of the word at the
                                     committed end takes the macro, and the
                                     drain reads in a later cycle

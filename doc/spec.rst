@@ -999,12 +999,14 @@ A full queue has its head at its tail. When that is also the saved tail, the
 512 entries are committed unless the log is full, because a transaction that
 has pushed all 512 entries has filled the log as well.
 
-A cycle in which the slice pushes to the queue belongs to the push, whether or
-not the push completes a word, so the pointers never move for a push and a
-drain read in one cycle. The drain reads in the other cycles. A drain read also
-waits while the thread replays, so that replayed tags and a drained word never
-reach the free FIFO in one cycle (in the base revision a replay and a drain of
-one thread never overlap).
+Only a push that completes a word takes the queue macro, so a drain read waits
+for a cycle without one. It can share its cycle with a push that only enters
+staging, or with one that a full queue drops, and the head, tail and occupancy
+then move together. Such a push writes staging at or after the saved position,
+so a read of the last committed word from staging is not disturbed. A drain
+read also waits while the thread replays, so that replayed tags and a drained
+word never reach the free FIFO in one cycle (in the base revision a replay and
+a drain of one thread never overlap).
 
 Abort and reload
 ~~~~~~~~~~~~~~~~
@@ -1042,13 +1044,13 @@ In one cycle                   Outcome
 =============================  ==============================================
 push that completes a word     the macro writes the word at the tail, no drain
                                read
-push into staging only         staging takes the entries, no drain read, the
-                               macro idle
+push into staging only         staging takes the entries, a drain read may be
+                               taken
 discard, with or without       the pushes are dropped, the macro reads the
 pushes                         saved tail's word, no drain read
 reload                         staging takes the read data below the saved
                                position, a drain read may be taken
-drain read, nothing else       the macro reads the head's word, or the last
+drain read                     the macro reads the head's word, or the last
                                committed word is taken from staging while
                                staging still holds it
 replay of the thread           no drain read

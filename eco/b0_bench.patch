@@ -563,19 +563,19 @@
      foreach (aborts[i])
        replay_cycles.push_back(int'(model.released[aborts[i]] - aborted));
      react_abort_request = 1;
-@@ -2949,6 +3047,239 @@
+@@ -2949,6 +3047,291 @@
        end
    endtask
  
-+  // renames count instructions of thread t, names first and up, and keeps them for crafted retires
++  // renames count instructions of thread t, names first and up within the map, and keeps them for crafted retires
 +  task automatic take_tags(input int t, input int first, input int count, output rat_instruction taken [$]);
 +    taken.delete();
 +    for (int i = 0; i < count; i++) begin
 +      rat_instruction instruction = new();
 +      int tag;
-+      rename_one(t, first + i, tag);
++      rename_one(t, (first + i) % MAP_ENTRIES, tag);
 +      instruction.thread = t;
-+      instruction.name = first + i;
++      instruction.name = (first + i) % MAP_ENTRIES;
 +      instruction.tag = tag;
 +      instruction.ready = 0;
 +      taken.push_back(instruction);
@@ -607,12 +607,11 @@
 +    wait_cycles(30);
 +  endtask
 +
-+  // Transaction A leaves committed entries in the queue, the last committed word only partly filled
-+  // (a_entries from position 0). Transaction B begins two cycles after A's commit, the first cycle in
-+  // which the begin hold allows it, and retires b_per_cycle[i] slots in its cycles. Its first pushes reach
-+  // the queue in the cycle after the drain's first read, and the pushes of every further cycle keep the
-+  // drain from the macro, so that B's abort, sent in the cycle after its last slots, meets A's last
-+  // entries still in the queue.
++  // Transaction A leaves committed entries in the queue from position 0, the last committed word only
++  // partly filled. Transaction B begins two cycles after A's commit, the first cycle in which the begin
++  // hold allows it, and retires b_per_cycle[i] slots in its cycles. The drain reads at most one word a
++  // cycle, and A's nine full words keep it busy beside B's pushes, so that B's abort, sent in the cycle
++  // after its last slots, meets A's last entries still in the queue.
 +  task automatic abort_during_drain(input int t, input int a_entries, input int b_per_cycle [$], input string what);
 +    rat_instruction a_taken [$];
 +    rat_instruction b_taken [$];
@@ -736,10 +735,11 @@
 +  endtask
 +
 +  // A faulty core commits 512 entries by retiring one instruction many times, as in the transactions run,
-+  // and B begins as soon as the hold allows and retires 24 instructions, four a cycle. Its pushes keep the
-+  // drain from the queue, which fills after two cycles, so the rest are dropped from the queue alone and
-+  // flag LOG_OVERFLOW while the log holds all 24. The bench model does not time the drain, so the run sets
-+  // the flag it expects. B's abort replays all 24 from the log and the committed entries drain.
++  // and B begins as soon as the hold allows and retires 24 instructions, four a cycle. Its pushes fill the
++  // queue after two cycles, and from then on the drain reads a word in each cycle whose push is dropped,
++  // so that some of the 24 are dropped from the queue alone and flag LOG_OVERFLOW while the log holds all
++  // of them. The bench model does not time the drain, so the run sets the flag it expects. B's abort
++  // replays all 24 from the log and the committed entries drain.
 +  task automatic queue_full_beside_log(input int t);
 +    rat_instruction b_taken [$];
 +    int first_tag;
@@ -773,6 +773,56 @@
 +    react_abort_request = 1;
 +  endtask
 +
++  // A commits 64 entries from the start of a word, and B begins as the hold allows and retires per_cycle
++  // slots in each of its first 48 cycles. Only a push that completes a word takes the macro, so the drain
++  // reads its 16 words in the other cycles, 3 in 4 at one slot a cycle and 1 in 2 at two. The bound is
++  // 16 * 4 / (4 - per_cycle) cycles (22 and 32) and DRAIN_LATENCY for the way to the pool, as alone.
++  task automatic drain_beside_pushes(input int t, input int per_cycle);
++    rat_instruction a_taken [$];
++    rat_instruction b_taken [$];
++    int returning [$];
++    longint committed;
++    int cycles;
++    int bound = (16 * 4 + 3 - per_cycle) / (4 - per_cycle) + DRAIN_LATENCY;
++    offer_on = 0;
++    react_abort_request = 0;
++    returning = '{t};
++    align_queue(t, 0);
++    take_tags(t, 0, 64, a_taken);
++    take_tags(t, 16, 48 * per_cycle, b_taken);
++    wait_begin_hold_low(t, 500);
++    crafted_per_cycle = 4;
++    want_begin[t] = 1;
++    foreach (a_taken[i])
++      crafted.push_back(a_taken[i]);
++    @(posedge clk);
++    while (crafted.size() > 0)
++      @(posedge clk);
++    pool_level_after(returning);
++    want_commit[t] = 1;
++    @(posedge clk);
++    committed = cycle;
++    @(posedge clk);
++    want_begin[t] = 1;
++    crafted_per_cycle = per_cycle;
++    foreach (b_taken[i])
++      crafted.push_back(b_taken[i]);
++    wait_pool_back(committed, 2000, cycles);
++    $display("drain of 64 entries beside %0d retire slots a cycle: %0d cycles, at most %0d expected", per_cycle,
++             cycles, bound);
++    if (cycles > bound)
++      model.report($sformatf("drain of 64 entries beside %0d retire slots a cycle took %0d cycles, at most %0d",
++                             per_cycle, cycles, bound));
++    while (crafted.size() > 0)
++      @(posedge clk);
++    crafted_per_cycle = 4;
++    configure(HOLD_LEVEL_ADDRESS, 24);
++    react_abort_request = 1;
++    send_event(t, 1, 0, 0);
++    wait_cycles(80);
++    check_core_registers("after a drain beside pushes");
++  endtask
++
 +  // takes every free tag once with rename held at an empty pool, so that a tag that a map still names
 +  // and that a drain has wrongly freed is given out and seen
 +  task automatic sweep_pool();
@@ -788,11 +838,13 @@
 +    offer_on = 0;
 +    quiesce();
 +    drain_to_saved_tail(5);
-+    abort_during_drain(1, 6, '{1, 1, 1, 1}, "six committed entries, four pushed and aborted");
-+    abort_during_drain(2, 5, '{3, 1, 1}, "five committed entries, the word filled and aborted");
-+    abort_during_drain(3, 7, '{1, 1, 1}, "seven committed entries, the word filled by the first push");
-+    abort_during_drain(4, 5, '{1, 1}, "five committed entries, the word not filled");
-+    abort_during_drain(6, 6, '{4, 4, 4}, "six committed entries, twelve pushed and aborted");
++    drain_beside_pushes(2, 1);
++    drain_beside_pushes(3, 2);
++    abort_during_drain(1, 38, '{1, 1, 1, 1}, "38 committed entries, four pushed and aborted");
++    abort_during_drain(2, 37, '{3, 1, 1}, "37 committed entries, the word filled and aborted");
++    abort_during_drain(3, 39, '{1, 1, 1}, "39 committed entries, the word filled by the first push");
++    abort_during_drain(4, 37, '{1, 1}, "37 committed entries, the word not filled");
++    abort_during_drain(6, 38, '{4, 4, 4}, "38 committed entries, twelve pushed and aborted");
 +    queue_full_beside_log(7);
 +    full_queue_two_committed(0);
 +    aborts_with_only_retires();
@@ -803,7 +855,7 @@
    task automatic test_drains();
      int threads [$];
      int longest;
-@@ -2970,6 +3301,7 @@
+@@ -2970,6 +3353,7 @@
      lane_zero_commits();
      quiesce();
      check_core_registers("after single-slot commits");

@@ -115,7 +115,7 @@
      .scan_en   (scan_en),
      .gated_clk (staging_clk)
    );
-@@ -88,44 +103,81 @@
+@@ -88,44 +103,80 @@
      staging <= staging_next;
    end
  
@@ -144,15 +144,14 @@
    end
  
 -  assign read_accept = read_request && !(|push_valid) && !discard && count != '0;
-+  // a cycle with a push belongs to the push, so pointers never move for both in one cycle
-+  assign read_accept = read_request && !(|push_valid) && !discard && drain_pending;
++  // only a push that completes a word takes the macro, so a drain read can share its cycle with a push into
++  // staging, and head, tail and count then move together
++  assign read_accept = read_request && !complete && !discard && drain_pending;
 +
 +  // an abort returns the tail to the saved tail and keeps the committed entries
 +  always_comb begin
 +    if (discard)
 +      tail_next = saved_tail;
-+    else if (read_accept)
-+      tail_next = tail;
 +    else
 +      tail_next = tail + PTR_W'(kept_count);
 +  end
@@ -170,7 +169,8 @@
      end
      else if (read_accept) begin
        head <= head + PTR_W'(taken);
-       count <= count - OCC_W'(taken);
+-      count <= count - OCC_W'(taken);
++      count <= count + OCC_W'(kept_count) - OCC_W'(taken);
      end
      else begin
 -      tail <= tail + PTR_W'(kept_count);
@@ -207,12 +207,12 @@
      end
    end
  
-@@ -142,11 +194,11 @@
+@@ -142,11 +193,11 @@
      end
    end
  
 -  // queue macro port: pushes and drain reads never meet in this revision
-+  // queue macro port: a push first, then the abort's reload, then a drain read
++  // queue macro port: a full word first, then the abort's reload, then a drain read
    always_comb begin
      memory_write = complete;
 -    memory_enable = complete || (read_accept && !word_staged);
