@@ -243,8 +243,8 @@ if {[dict size $base_free]} {
   set reverted 0
   dict for {name master} $base_free {
     set inst [$block findInst $name]
-    $inst setDoNotTouch 1
     if {[[$inst getMaster] getName] eq $master} {
+      $inst setDoNotTouch 1
       continue
     }
     # the grown cell's box at its old origin against every other cell and the core
@@ -267,6 +267,7 @@ if {[dict size $base_free]} {
       replace_cell $name $master
       incr reverted
     }
+    $inst setDoNotTouch 1
   }
   puts "eco size: base cells sized in place: [llength $base_sized], sizes taken back for want of room: $reverted"
 }
