@@ -86,3 +86,45 @@ the slice. The slice's coverage check was not run on the new bench.
 The RTL simulation of the twelve runs takes 14 to 16 s. Gate-level simulation
 and equivalence of the slice passed in its sign-off (run slice-6), which ran
 the bench of fn-2.
+
+Run fn-4
+--------
+
+Run fn-4 added four tests for defects of the top's controller, retire input
+and thread state, each written before its mend and seen to fail on the RTL of
+commit cfa197c (a build of that RTL with the new bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test (run)
+     - before the mend
+     - after
+   * - request closed by a flush's release, ``ABORT_DELAY`` 40 (pool)
+     - no request in 1,000 cycles
+     - raised again 41 cycles after the release
+   * - every free tag in one bank, ``FREE_COUNT`` above ``HOLD_LEVEL`` (pool)
+     - no request, the four-destination group never renamed
+     - request 260 cycles after the group (``ABORT_DELAY`` 256), group renamed
+       after the abort
+   * - non-squash slot in every replay-busy cycle (errors)
+     - ``FREE_COUNT`` one high, a mapped tag handed out again
+     - every slot ignored, ``RETIRE`` set
+   * - ignored abort or flush swept over a replay (errors)
+     - ``sts_replay_busy`` fell one cycle after ``sts_begin_hold``
+     - both fall at the release
+
+The bank test builds its state from the bench's own traffic: 88 rounds (B0:
+104) of one group of thread 1 inside a transaction, retired up to the first tag
+of the fullest bank, flushed and squashed. Its first form waited a fixed time
+between rounds and never finished in B0, because the pool's bank pointer turns
+every cycle and every round then met it in the same phase; the rounds now start
+in every phase. The model takes an ignored abort or flush as an epoch flip with
+``EVENTS`` and nothing more.
+
+With the mended RTL the top's bench and coverage pass (lines 100%, branches
+99.59%), as do the slice's (100%, 100%) and the B0 top's, whose coverage was
+measured for the first time (lines 100%, branches 99.61%). The one branch
+missed at the top is the saturation of the controller's delay count at 65,535.
+The top's mutant run catches 30 of 30 and 20 of 20, and CI's B0 mutant run on
+the same commit passed.

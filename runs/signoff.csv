@@ -6,13 +6,13 @@ rat_slice,core_area_um2,6496.38
 rat_slice,die_area_um2,6887.36
 rat_slice,die_aspect,1.58689
 rat_slice,excepted_endpoints,0
-rat_slice,exceptions,3
+rat_slice,exceptions,2
 rat_slice,hold_slack_ns,0.010056
 rat_slice,period_ns,1.25
 rat_slice,power_mw,13.4849
 rat_slice,setup_slack_ns,0.007998
 rat_slice,synth_cells,21305
-rat_slice,timed_endpoints,9176
+rat_slice,timed_endpoints,11383
 rat_slice,wire_length_um,263692
 rat_slice_b0,bench_rename_latency_max,4
 rat_slice_b0,bench_renamed_per_cycle,8
