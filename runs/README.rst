@@ -406,6 +406,17 @@ figure is the fast corner's.
      - 1,789 hold buffers at the tree stage
      - not read
      - `top-route`_
+   * - top-16
+     - both levels on a new machine, the top with the RTL mends of run fn-4 and detailed routing on eight threads
+     - slice signed off with the new shift constraints; B0 slice open on its cell goal alone (375); top global-routed in 50 min (overflow 0), detailed route on eight threads down to 129 violations after 13 iterations at 28.3 GB, stopped by the kernel for lack of memory with other work beside it
+     - +7.1 (top, global-route repair, 11 ps margin); +15.0 at SS re-read at the placement estimate
+     - 0 (placement estimate)
+     - -68.6 at the tree stage's hold repair (2,346 buffers to +10.0); +0.9 at SS re-read after the global route
+     - 0
+     - 129 after 13 iterations, route not finished
+     - 55,998 synthesized, 64,887 after the global route
+     - not read
+     - `top-route`_
    * - b0-9
      - rat_slice B0, sizing pass with base cells sized in place
      - routed, final, full sign-off (``--record``)

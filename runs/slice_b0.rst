@@ -578,3 +578,53 @@ b0-8, under which nothing fails any more (the row was removed from
 ``signoff/pending`` after this run); goals stayed open on ``eco_cells``, 321
 against at most 300, its pending row. With the row removed, the only open
 item of the B0 slice is the cell goal.
+
+Run top-16 (B0 slice)
+---------------------
+
+With the drain rule of commit 639c259 (a drain read shares its cycle with a
+push that completes no word) the B0 slice was built again on run top-16's
+base slice (``make slice-b0``, four threads). Its first build stopped in the
+sizing pass::
+
+    eco size: base cell _23709_ OR5x1_ASAP7_75t_L to OR5x2_ASAP7_75t_L in place
+    [ERROR ODB-0368] Attempt to change master of dont_touch instance _24033_
+
+The pass held every base cell again before taking back a size that had no
+room. Mended in commit 117b6a3, the build ended, and its sign-off failed on
+five pins over the slew limit at SS (``b0_cell_177/A2`` at 369 ps behind
+``b0_cell_59``, a NOR2x2; ``u_queue.count[0]`` D at 341 ps behind
+``b0_cell_56``, an AOI211x1), drivers with no larger size in their families.
+Commit e699757 moves the loads of such nets behind a BUFx4 halfway along the
+net (four nets). The build from the start of the ECO then signed off with
+``--record`` to SIGNOFF OPEN, 28 checks passed, goals open on ``eco_cells``
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run b0-9
+     - run top-16
+   * - setup, SS func
+     - +6.8 ps
+     - +4.9 ps
+   * - hold, FF
+     - +10.1 ps
+     - +10.1 ps
+   * - pins over the slew limit
+     - 0
+     - 5, then 0
+   * - cells added, moved
+     - 321, 0
+     - 375, 0
+   * - power, TT workload
+     - 13.6 mW (run b0-7)
+     - 13.64 mW
+   * - timed endpoints
+     - not read
+     - 11,433 (shift's gated registers timed)
+
+The 375 cells are 308 gates and 10 flops of the changed cones, 24 feed
+buffers, 16 repair buffers of the first pass and 17 of the sizing pass. The
+cell goal of 300 stays in ``signoff/pending``.

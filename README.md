@@ -21,16 +21,17 @@ in `doc/interface.rst`.
 
 Release 1.0 is not declared. Its condition, one clean `make signoff` that
 signs off both revisions of both levels, is not met. The state, from the
-runs that each row names, is below: run top-11's clone built from commit
-c54c011, and runs top-13 and b0-9 (a clean `make signoff`, not ended when
-this was written) from commit eb9e4b9.
+runs that each row names, is below: run top-16 built the slice from commit
+cfa197c and signed it off, and built the top, from commit e6ee6f0; run
+top-11's clone built from commit c54c011.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
-| `rat_slice` base | yes | SIGNOFF PASS, 27 checks | top-11 (`--record`) |
-| `rat_slice` B0 | yes | SIGNOFF FAIL in run b0-9 (`--record`) on its stale pending setup row alone (setup now +6.8 ps, the row removed); open on the cell goal, 321 added against at most 300 | b0-9 |
-| `rat_top` base | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
-| `rat_top` B0 | no | not run: the ECO's database before detailed route exists, the route was not run | top-b0-2 |
+| `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
+| `rat_slice` B0 | yes | SIGNOFF OPEN, 28 checks passed, open on the cell goal alone (375 added against at most 300) | top-16 (`--record`) |
+| `rat_top` base | yes, from the RTL before commit 8e2f82c | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
+| `rat_top` base, current RTL | no | not run: global-routed with setup +15.0 ps and hold +0.9 ps at SS (placement estimate); its detailed route had not ended when this was written | top-16 |
+| `rat_top` B0 | no | not run: the base top with the current RTL is not routed | top-b0-2 |
 
 Run top-11 was not one clean `make signoff`. It rebuilt the top from run
 top-10's saved placement in the same clone, and its last steps were run by
@@ -46,13 +47,13 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 
 | target | limit | base revision | B0 revision | runs |
 |---|---|---|---|---|
-| renamed per cycle, bench workload run (full groups, threads 0 to 3 on port 0 and 4 to 7 on port 1, the four instructions of a group retired together in the cycle after it leaves, the last 5,100 of 10,100 cycles with every thread beginning a transaction as soon as allowed and committing it once its log reaches a target of 6 to 12 entries) | at least 7.99 | 8.000 | 8.000 | top-11 sign-off (slice), b0-7 |
+| renamed per cycle, bench workload run (full groups, each group's four instructions retired together, every thread in back-to-back transactions of 6 to 12 entries) | at least 7.99 | 8.000 | 8.000 | top-11 sign-off (slice), b0-7 |
 | rename latency, ready scheduler | at most 5 cycles | 4 | 4 | top-11 sign-off (slice), b0-7 |
-| lines and branches covered | 90% each | pass at both levels | pass (slice) | top-11, b0-7 |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 (slice) | fn-3, b0-7 |
-| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 321 added, none moved, goal at most 300 | slice-6, b0-9 |
+| lines and branches covered | 90% each | top 100% and 99.59%, slice 100% and 100% | top 100% and 99.61% | fn-4 |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | fn-4, top-16 sign-off (slice) |
+| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 375 added, none moved, goal at most 300 | slice-6, top-16 |
 | slice outline | 1.6:1, 54% starting utilization | 104.5 x 65.9 um (6,887 um2), aspect 1.587 | the same (frozen) | slice-6, b0-7 |
-| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF) | +6.8 ps setup (SS), +10.1 ps hold (FF) | top-11 and top-13 sign-off, b0-9 |
+| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +4.9 ps setup (SS), +10.1 ps hold (FF) | top-11, top-13 and top-16 sign-off |
 | slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-7 |
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
@@ -71,16 +72,17 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the sign-off command's function checks (lock, design, bench
-and mutants) on the top level and the slice's bench, the slice flow through
+and coverage on both levels and both revisions, and mutants on the top of both
+revisions), the slice flow through
 global placement with the project's floorplan check and its bad case, early
 sign-off of the placed slice, the top's synthesis and its early sign-off, the
 four-state reset check with its bad case, and the scan stitcher's bad case.
-Steps that do not depend on each other run side by side, and the top's
-mutant run is the longest of them.
+Steps that do not depend on each other run side by side, and the B0 bench
+and coverage steps are the longest of them.
 
 | target | what it does |
 |---|---|
-| `make ci` | the checks above, 18 min 38 s on 15 cores in a clean clone beside the slice's detailed route on four threads (27 min 50 s before with the mutant runs on two cores each; the last stop's CI took 1,844 s), set by the B0 top's mutant run on four cores (1,115 s) |
+| `make ci` | the checks above, 19 min 38 s in a clean clone at commit e699757 at low priority beside the B0 slice's ECO on four threads (23 min 16 s at commit 21d069f beside the top's flow, the slice's sign-off and two bench runs), set by the B0 bench and coverage steps beside the B0 mutant run |
 | `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the B0 slice's ECO and views, the B0 top's ECO, `signoff run --record` on the base slice, the B0 slice, the top and the B0 top, and the project's own checks; resumes from the last saved stage |
 | `make bench` | function checks of both levels, in the base revision and in B0 |
 | `make b0-sources` | the B0 revision's RTL and bench in `build/b0`, from the patches in `eco/` |
@@ -122,6 +124,16 @@ its worst endpoint at the slow corner in func mode is `u_pool.double_free`
 (from `u_free.lane_valid[12]`), at -98.3 ps over 19 logic levels of the
 sixteen lanes' compares and the 640-bit already-free test merged into one
 register.
+
+Four more changes to the top's RTL, in both revisions, have failing tests as
+their reason (commit 8e2f82c, `runs/function.rst`, run fn-4): a pool request
+closed by the release of a flush is raised again after the delay, a group
+that waits on a prefetch that cannot refill counts as pool pressure, retire
+slots are judged by the replay-busy status of their own cycle, and an abort
+or flush ignored in the last busy cycle no longer extends `sts_replay_busy`.
+The B0 patch's queue lets a drain read share its cycle with a push that
+completes no word (commit 639c259). Every routed top figure below from run
+top-11 was made with the RTL before these changes.
 
 ## Status
 
@@ -181,6 +193,16 @@ chain crosses the die. Its detailed route (twelve threads) was down to 57
 violations after 21 iterations when the kernel stopped it for lack of memory
 (49.0 GB resident, against 30.1 GB in run top-11), so run top-15 has no
 routed top, ECO or top sign-off (`runs/top_route.rst`).
+
+Run top-16 built the top with the RTL of commit 8e2f82c on a new machine.
+The stages before detailed routing took 50 minutes (global route overflow 0,
+no clock net lost its wide rule; setup +15.0 ps and hold +0.9 ps at SS at the
+placement estimate). On eight threads the detailed route stayed at 28.3 GB or
+less and was down to 129 violations after 13 iterations (1 h 58 min) when the
+kernel stopped it for lack of memory, with the B0 slice's ECO and a CI run
+beside it. So there is still no routed top with the current RTL; the detailed
+route needs about 28 GB with no more than about 15 GB of other work beside
+it (`runs/top_route.rst`).
 
 `rat_top` was last built in run top-11, from run top-10's saved placement
 with the test nets named apart from their buffers (`runs/top_route.rst`).
@@ -315,6 +337,15 @@ took the session from +1.2 ps to +8.3 ps; the sign-off with `--record` reads
 setup +6.8 ps at SS (`u_ret_map.slot_valid[2]` to `fr_tag[73]`), hold
 +10.1 ps at FF, and 321 cells added, none moved, against the goal of 300,
 which stays in `signoff/pending`.
+
+With the queue's drain rule of commit 639c259 the B0 slice was built again in
+run top-16. Its sizing pass stopped on a base cell that it had grown without
+room (ODB-0368, mended in commit 117b6a3), and the sign-off of the next build
+failed on five pins over the slew limit behind new drivers that have no larger
+size (369 ps at `b0_cell_177/A2`). With those loads behind buffers (commit
+e699757) the sign-off with `--record` reads SIGNOFF OPEN: 28 checks pass,
+setup +4.9 ps at SS, hold +10.1 ps at FF, 13.64 mW, and 375 cells are added,
+none moved, against the goal of 300, which stays in `signoff/pending`.
 
 ## B0 top
 
