@@ -317,7 +317,8 @@ foreach side {north south} mouth_y [list [expr {$north_edge - [um 4.0]}] [expr {
 # the registers spread 116 ps there against 67 ps at the placement estimate; with these nets wide as well, 60 ps
 # and 65 ps (run tree-1). They are routed from the global route on at three times the width and twice the spacing;
 # the rule deck forbids even multiples of the width (M4.W.3, run top-11). The placement estimate and the global
-# route's both take the rule's width, so the sizing below sees these nets as they will be routed.
+# route's both take the rule's width, so the sizing below sees these nets as they will be routed, except the four
+# nets into the slices' clk pins, which the detailed route takes at the default width (pre_drt.tcl).
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_ndr -name clock_trunk -width *3 -spacing *2
 }

@@ -93,6 +93,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_drt.tcl
 export TOP_DRT_CORES ?= 8
+# The wide clock rule's M4 stubs get the router's minimum-area patch of a narrow wire, which sticks out of the wide
+# wire and breaks the rect-only rule; the router never removes it (111 of 141 markers after the tenth iteration of
+# run top-16's route, all on wide clock nets), so the route stops after 20 iterations and the hook after it
+# (post_drt.tcl) removes those patches.
+export DETAILED_ROUTE_END_ITERATION = 20
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_drt.tcl
 # the first global route of the top (run top-3) took seven minutes an overflow iteration; ten iterations bound it,
 # and the detailed router takes what overflow is left
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -43,6 +43,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
+# the minimum-area patches that stick out of wide clock wires, as after the top's own route
+source $::env(POST_DETAIL_ROUTE_TCL)
 
 set after [wires]
 set routed 0
