@@ -103,6 +103,7 @@ top-b0-eco: $(TOP_B0_RESULTS)/6_1_fill.odb
 # repair, legalization of the changed cells and their global routes
 $(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	$(TOP_ECO_FLOW) run ECO_SOURCE=$(CURDIR)/$< ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt \
 	  RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 

@@ -240,6 +240,39 @@ foreach inst $changed {
     }
   }
 }
+# The nets that the top's own detailed route left with a marker other than rect-only (which post_drt.tcl mends) lose
+# their wires as well, so that the ECO's route takes them again from their guides: run top-17's route kept 6 spacing
+# markers and 6 shorts from its tenth iteration to its twentieth, on wide clock nets beside supply wires and on two
+# buffer nets whose vias stood inside a slice.
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set type ""
+  set marked {}
+  set stream [open $::env(ECO_DRC_REPORT)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {$type ne "Rect Only" && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map [list "\\" ""] $name]]
+          }
+          if {$net eq "NULL"} {
+            error "eco: net $name of the route's report not found"
+          }
+          if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && $net ni $nets} {
+            lappend nets $net
+            lappend marked [$net getName]
+          }
+        }
+      }
+    }
+  }
+  close $stream
+  puts "eco nets with markers of the route: [llength $marked] ([join $marked {, }])"
+}
 set destroyed 0
 foreach net $nets {
   set wire [$net getWire]
