@@ -240,32 +240,37 @@ foreach inst $changed {
     }
   }
 }
-# The nets that the top's own detailed route left with a marker other than rect-only (which post_drt.tcl mends) lose
-# their wires as well, so that the ECO's route takes them again from their guides: run top-17's route kept 6 spacing
-# markers and 6 shorts from its tenth iteration to its twentieth, on wide clock nets beside supply wires and on two
-# buffer nets whose vias stood inside a slice.
+# The nets that the top's own detailed route left with a marker lose their wires as well, so that the ECO's route
+# takes them again from their guides; rect-only markers on M4 are left out, since post_drt.tcl dropped their patches
+# after the route. Run top-17's route ended its twentieth iteration with 72 rect-only markers on M4 (26 patches on 21
+# wide nets), 3 rect-only markers on M2 of one wide net and 2 spacing markers on M4 between shapes of one wide net.
 if {[info exists ::env(ECO_DRC_REPORT)]} {
   set type ""
+  set layer ""
   set marked {}
   set stream [open $::env(ECO_DRC_REPORT)]
   while {[gets $stream line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       continue
     }
-    if {$type ne "Rect Only" && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources] " "] {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set net [$block findNet [string map [list "\\" ""] $name]]
-          }
-          if {$net eq "NULL"} {
-            error "eco: net $name of the route's report not found"
-          }
-          if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && $net ni $nets} {
-            lappend nets $net
-            lappend marked [$net getName]
-          }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {on Layer (\S+)} $line -> layer] || ($type eq "Rect Only" && $layer eq "M4")} {
+      continue
+    }
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map [list "\\" ""] $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: net $name of the route's report not found"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+          lappend marked [$net getName]
         }
       }
     }
