@@ -417,6 +417,28 @@ figure is the fast corner's.
      - 55,998 synthesized, 64,887 after the global route
      - not read
      - `top-route`_
+   * - ndr-probe
+     - rat_top, the 74 nets with a non-default rule alone, routed on run top-16's global route
+     - three detailed-route iterations, patch removal, two more iterations
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 200 (198 rect-only) after three iterations; after the patches were dropped, no rect-only marker, 16 minimum-area markers at stubs read at the default width
+     - 74 nets
+     - not read
+     - `top-route`_
+   * - top-17
+     - rat_top, run top-16's global route routed again with the slice clock nets at the default width and wide-wire patches dropped
+     - detailed-routed (20 iterations), filled, reported, GDS; timing ECO session done, its route stopped twice with DRT-1231 (third attempt not ended)
+     - -10.4 (sign-off, SS, as routed); +15.1 (ECO session, 15 ps margin)
+     - -17.6 (sign-off, as routed)
+     - -12.6 (sign-off, FF, 49 endpoints, as routed); +10.0 (ECO session)
+     - 0 (run top-16's global route)
+     - 77 after 20 iterations (72 rect-only patches, 26 dropped after the route); ECO route 252 after 6 iterations, then DRT-1231
+     - not counted (618 changed or new in the ECO session)
+     - not read
+     - `top-route`_
    * - b0-9
      - rat_slice B0, sizing pass with base cells sized in place
      - routed, final, full sign-off (``--record``)

@@ -15,30 +15,33 @@ SRAMs), and is hardened once and placed eight times. `rat_top` holds the
 APB registers. The specification is in `doc/spec.rst`, the ports and registers
 in `doc/interface.rst`.
 
-![rat_top after its timing ECO, run top-11](runs/rat_top_top11.png)
+![rat_top as detailed-routed in run top-17, before its timing ECO (make top-picture TOP_PICTURE_VARIANT=base)](runs/rat_top_top17.png)
 
 ## Release 1.0
 
 Release 1.0 is not declared. Its condition, one clean `make signoff` that
 signs off both revisions of both levels, is not met. The state, from the
 runs that each row names, is below: run top-16 built the slice from commit
-cfa197c and signed it off, and built the top, from commit e6ee6f0; run
-top-11's clone built from commit c54c011.
+cfa197c and signed it off, and built the top, from commit e6ee6f0, to its
+global route; run top-17 routed that top with the route mends of commit
+63a7970 and ran its timing ECO (commit d5127a6); run top-11's clone built
+from commit c54c011.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF OPEN, 28 checks passed, open on the cell goal alone (375 added against at most 300) | top-16 (`--record`) |
-| `rat_top` base | yes, from the RTL before commit 8e2f82c | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
-| `rat_top` base, current RTL | no | not run: global-routed with setup +15.0 ps and hold +0.9 ps at SS (placement estimate); its detailed route had not ended when this was written | top-16 |
-| `rat_top` B0 | no | not run: the base top with the current RTL is not routed | top-b0-2 |
+| `rat_top` base, current RTL, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; the other checks were not run to their end | top-17 |
+| `rat_top` base, current RTL, after its timing ECO | no | not run: the ECO's session repaired setup to +15.1 ps and hold to +10.0 ps, but its detailed route stopped twice with DRT-1231 (a pin without access point, on cells it had not touched) after six iterations, and the third attempt had not ended when this was written | top-17 |
+| `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
+| `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
 
 Run top-11 was not one clean `make signoff`. It rebuilt the top from run
 top-10's saved placement in the same clone, and its last steps were run by
 their own targets after `make signoff` was stopped (`runs/top_route.rst`).
-The hand-off views of the B0 top cannot be built, since it has no final
-database. Every open item stands in `signoff/pending` with its figure and
-cause.
+The hand-off views of the tops were not written from the current RTL; those of
+both slices were (`make handoff-slice`, run top-17). Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -58,15 +61,15 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
 | top outline | about 2:1, channels at most 12 um | 466.1 x 268.4 um (125,099 um2), 1.74:1, channels 11.7 um, spine 116 um | the same (frozen) | top-9 floorplan |
-| top cells (planned 17,000) | 34,000 in the limits | 54,490 synthesized; size check passes | 12 added, 60 removed (before route) | top-11 sign-off, top-b0-2 |
+| top cells (planned 17,000) | 34,000 in the limits | 55,998 synthesized; size check passes | 12 added, 60 removed (before route, RTL before commit 8e2f82c) | top-16, top-17 sign-off of the routed top, top-b0-2 |
 | SLVT share | at most 25% | 0% (LVT only) | not built | top-11 |
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 450 | slice 496 to 506, top 98 to 450 | top-11 scan shift check, b0-7, top-b0-2 |
-| flat insertion delay, skew | 600 ps, 100 ps | 504.4 to 639.6 ps, skew 135.2 ps at SS; 328.9 to 454.8 ps, skew 125.9 ps at FF | not built | top-11 flat clock check |
-| flat setup and hold | 0 | -32.4 ps setup (SS func, 41 endpoints), -12.8 ps hold (FF, 9 endpoints) | not built | top-11 flat timing check |
-| top setup and hold, every corner and mode | 0 | -30.2 ps setup (SS func, 18 endpoints), -1.0 ps hold (FF, 1 endpoint) | not built | top-11 sign-off |
-| top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps | not built | top-11 sign-off |
-| top power at TT, workload | none | 139.2 mW | not built | top-11 sign-off |
-| top DRC, LVS and routing | clean | LVS pass; routing fails on 1 M6 short and 10 width errors of the wide clock trunk; DRC had not ended when the session closed | not built | top-11 sign-off |
+| flat insertion delay, skew | 600 ps, 100 ps | 504.4 to 639.6 ps, skew 135.2 ps at SS; 328.9 to 454.8 ps, skew 125.9 ps at FF (RTL before commit 8e2f82c; not run on the current RTL's top; its sign-off clocks check reads a mean arrival of 461.3 ps and a skew of 60.9 ps at SS as routed) | not built | top-11 flat clock check, top-17 |
+| flat setup and hold | 0 | -32.4 ps setup (SS func, 41 endpoints), -12.8 ps hold (FF, 9 endpoints), RTL before commit 8e2f82c; not run on the current RTL's top | not built | top-11 flat timing check |
+| top setup and hold, every corner and mode | 0 | current RTL as routed: -10.4 ps setup (SS func, 3 endpoints), -12.6 ps hold (FF, 49 endpoints); after the timing ECO: not judged (its session read +15.1 ps setup and +10.0 ps hold before its route) | not built | top-17 |
+| top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
+| top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on the current RTL's routed top, figure not read | not built | top-11 sign-off, top-17 |
+| top DRC, LVS and routing | clean | current RTL as routed: LVS passes, routing not judged to its end (the tiles checked held one wide net's rect-only markers on M2, which the ECO unroutes); RTL before commit 8e2f82c: routing failed on 1 M6 short and 10 width errors of the wide clock trunk | not built | top-11 sign-off, top-17 |
 
 ## Building and testing
 
@@ -82,7 +85,7 @@ and coverage steps are the longest of them.
 
 | target | what it does |
 |---|---|
-| `make ci` | the checks above, 19 min 38 s in a clean clone at commit e699757 at low priority beside the B0 slice's ECO on four threads (23 min 16 s at commit 21d069f beside the top's flow, the slice's sign-off and two bench runs), set by the B0 bench and coverage steps beside the B0 mutant run |
+| `make ci` | the checks above, 19 min 38 s in a clean clone at commit e699757 at low priority beside the B0 slice's ECO on four threads, and 28 min 52 s at commit 63a7970 at low priority beside the top's detailed route on eight threads, set by the B0 bench and coverage steps beside the B0 mutant run |
 | `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the B0 slice's ECO and views, the B0 top's ECO, `signoff run --record` on the base slice, the B0 slice, the top and the B0 top, and the project's own checks; resumes from the last saved stage |
 | `make bench` | function checks of both levels, in the base revision and in B0 |
 | `make b0-sources` | the B0 revision's RTL and bench in `build/b0`, from the patches in `eco/` |
@@ -200,24 +203,43 @@ no clock net lost its wide rule; setup +15.0 ps and hold +0.9 ps at SS at the
 placement estimate). On eight threads the detailed route stayed at 28.3 GB or
 less and was down to 129 violations after 13 iterations (1 h 58 min) when the
 kernel stopped it for lack of memory, with the B0 slice's ECO and a CI run
-beside it. So there is still no routed top with the current RTL; the detailed
+beside it. So run top-16 has no routed top with the current RTL; the detailed
 route needs about 28 GB with no more than about 15 GB of other work beside
 it (`runs/top_route.rst`).
 
-`rat_top` was last built in run top-11, from run top-10's saved placement
-with the test nets named apart from their buffers (`runs/top_route.rst`).
-The naming fix let every check of the sign-off command run: structure,
-equivalence, crossings, gate-level simulation, power and parasitics now pass.
-The timing ECO (`make top-eco`) repaired setup from -43.4 ps to +14.0 ps,
-hold from -28.1 ps to +10.0 ps and slew from 85 pins to one in its session,
-but its detailed route of the changed nets beside the kept wires read 5.4
-million violations after the router's first iteration, so every signal net
-is now routed again from its global guides. That reroute lost the gain, as in
-run top-6: the sign-off command reads setup -30.2 ps, hold -1.0 ps and 26
-slew pins at the slow corner, and the project's flat checks read setup
--32.4 ps, hold -12.8 ps, and a flat insertion of 639.6 ps with a skew of
-135.2 ps, since a rerouted clock net made the control unit's registers late.
-The top is not signed off.
+Run top-17 routed run top-16's global-routed top again (`runs/top_route.rst`).
+Most of what run top-16's route had left were rect-only markers on the wide
+clock nets: the router's minimum-area patches of short M4 stubs, sized for the
+default width, stick out of the 72 nm wires, and the nets into the slices' 24
+nm clk pins narrowed on M5 itself (run ndr-probe, a route of the wide nets
+alone). The four slice clock nets are now routed at the default width with
+twice the spacing, the route stops after 20 iterations, and a hook after the
+route drops the patches that stick out of wide wires (commit 63a7970). On
+eight threads the route took 2 h 25 min at 30.8 GB and ended with 77 markers,
+72 of them such patches (26 dropped); the timing ECO unroutes the nets of the
+others. The routed top reads setup -10.4 ps and hold -12.6 ps in sign-off's
+timing groups, and its clocks check passes (port skew 32.4 ps, against 77.2 ps
+in run top-11). The timing ECO's session repaired setup to +15.1 ps and hold
+to +10.0 ps with 618 changed cells and unrouted 1,647 nets, but its detailed
+route stopped twice with DRT-1231 on pins of cells that it had not touched,
+and each retry is a whole route again, so the top after its ECO has no final
+database yet and neither top is signed off with the current RTL. The B0 top,
+which starts from that database, was not built.
+
+`rat_top` was last built to the end in run top-11, from run top-10's saved
+placement with the test nets named apart from their buffers
+(`runs/top_route.rst`). The naming fix let every check of the sign-off command
+run: structure, equivalence, crossings, gate-level simulation, power and
+parasitics now pass. The timing ECO (`make top-eco`) repaired setup from -43.4
+ps to +14.0 ps, hold from -28.1 ps to +10.0 ps and slew from 85 pins to one in
+its session, but its detailed route of the changed nets beside the kept wires
+read 5.4 million violations after the router's first iteration, so every
+signal net was routed again from its global guides. That reroute lost the
+gain, as in run top-6: the sign-off command reads setup -30.2 ps, hold -1.0 ps
+and 26 slew pins at the slow corner, and the project's flat checks read setup
+-32.4 ps, hold -12.8 ps, and a flat insertion of 639.6 ps with a skew of 135.2
+ps, since a rerouted clock net made the control unit's registers late. The top
+is not signed off.
 
 The 5.4 million violations came from the ECO's own session, which extracted
 the parasitics itself; extraction orders every net's wires again in the
