@@ -31,7 +31,7 @@ from commit c54c011.
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF OPEN, 28 checks passed, open on the cell goal alone (375 added against at most 300) | top-16 (`--record`) |
-| `rat_top` base, current RTL, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; the other checks were not run to their end | top-17 |
+| `rat_top` base, current RTL, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
 | `rat_top` base, current RTL, after its timing ECO | no | not run: the ECO's session repaired setup to +15.1 ps and hold to +10.0 ps, but its detailed route stopped twice with DRT-1231 (a pin without access point, on cells it had not touched) after six iterations, and the third attempt had not ended when this was written | top-17 |
 | `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
 | `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
@@ -69,7 +69,7 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | top setup and hold, every corner and mode | 0 | current RTL as routed: -10.4 ps setup (SS func, 3 endpoints), -12.6 ps hold (FF, 49 endpoints); after the timing ECO: not judged (its session read +15.1 ps setup and +10.0 ps hold before its route) | not built | top-17 |
 | top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
 | top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on the current RTL's routed top, figure not read | not built | top-11 sign-off, top-17 |
-| top DRC, LVS and routing | clean | current RTL as routed: LVS passes, routing not judged to its end (the tiles checked held one wide net's rect-only markers on M2, which the ECO unroutes); RTL before commit 8e2f82c: routing failed on 1 M6 short and 10 width errors of the wide clock trunk | not built | top-11 sign-off, top-17 |
+| top DRC, LVS and routing | clean | current RTL as routed: LVS passes; routing finds no open or short, and fails only on 2 spacing and 3 rect-only markers of the three clock nets that the timing ECO unroutes; DRC not run; RTL before commit 8e2f82c: routing failed on 1 M6 short and 10 width errors of the wide clock trunk | not built | top-11 sign-off, top-17 |
 
 ## Building and testing
 
