@@ -112,7 +112,9 @@ $(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 # needs a slot of its own.
 # An ECO's detailed route can stop with DRT-1231 (a pin without access point) on a net beside a changed cell that
 # kept its wires; the nets of the pins that the log names are then unrouted too and the route runs again, up to
-# three attempts, each from the database of the attempt before.
+# three attempts, each from the database of the attempt before. An attempt keeps nothing of the route before it, so
+# each retry is a whole route again: in run top-17 attempts 1 and 2 each stopped in their seventh iteration, 58 and 41
+# minutes in, on pins of cells that the ECO had not touched.
 TOP_ROUTE_FLOW_$(TOP_ECO) = $(TOP_ECO_FLOW)
 TOP_ROUTE_FLOW_$(TOP_B0) = $(TOP_B0_FLOW) NUM_CORES=$(TOP_ECO_CORES)
 TOP_VARIANTS = build/rat_top/results/asap7/rat_top
