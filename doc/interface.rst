@@ -468,7 +468,7 @@ Offset    Name             Access  Reset       Content
 0x000     ``ID``           RO      0x52415401  fixed identification
 0x004     ``HOLD_LEVEL``   RW      24          [9:0] rename holds below this
 0x008     ``ABORT_LEVEL``  RW      12          [9:0] abort request below this
-0x00C     ``ABORT_DELAY``  RW      256         [15:0] cycles below the hold level
+0x00C     ``ABORT_DELAY``  RW      256         [15:0] cycles of pool pressure
 0x010     ``LOG_RESERVE``  RW      32          [9:0] free log entries kept,
                                                must be at most 512
 0x020     ``FREE_COUNT``   RO      256         [9:0] tags in the pool (core)
