@@ -230,8 +230,9 @@ fall at the end of that cycle. It flags ``RETIRE`` for the others. Begin while h
 the cycle after the thread's previous begin is dropped and flagged
 (``BEGIN_HELD``), and commit with abort in one cycle becomes abort alone
 (``EVENTS``). An abort or flush that reaches R1 while its thread is replay-busy
-(``sts_replay_busy`` 1 in the cycle in which it was on ``ret_``) also flags
-``EVENTS``. It flips the epoch and marks stale groups as any flush does, but it
+(``sts_replay_busy`` 1 in the cycle in which it was on ``ret_``), or that
+follows an abort or flush of its thread on ``ret_`` in the cycle before, taken
+or not, also flags ``EVENTS``. It flips the epoch and marks stale groups as any flush does, but it
 is not passed to the slice, so it starts no replay or copy and leaves the
 thread's busy, replay and transaction state as they were. The taken abort and
 flush are registered in R1 apart from the raw events, and ``sts_replay_busy``,

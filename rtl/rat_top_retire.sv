@@ -54,7 +54,8 @@ module rat_top_retire
   logic [7:0]  slot_busy;
 
   // R1 registers, retire inputs straight in
-  // slots and events are judged by the replay-busy status of their own cycle on ret_
+  // slots are judged by the replay-busy status of their own cycle on ret_; an abort or flush also by the thread's
+  // abort or flush of the cycle before, taken or not, which that status does not yet show
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -74,9 +75,9 @@ module rat_top_retire
       event_commit <= ret_commit;
       event_abort <= ret_abort;
       event_flush <= ret_flush;
-      event_stray <= (ret_abort | ret_flush) & replay_busy;
-      abort_taken <= ret_abort & ~replay_busy;
-      flush_taken <= ret_flush & ~ret_abort & ~replay_busy;
+      event_stray <= (ret_abort | ret_flush) & (replay_busy | event_abort | event_flush);
+      abort_taken <= ret_abort & ~(replay_busy | event_abort | event_flush);
+      flush_taken <= ret_flush & ~ret_abort & ~(replay_busy | event_abort | event_flush);
     end
   end
 
@@ -121,7 +122,8 @@ module rat_top_retire
   end
 
   // held begins are dropped, and an abort overrides a commit or flush of its thread
-  // an abort or flush that meets its thread replay-busy goes no further than the epoch and stale marks
+  // an abort or flush that meets its thread replay-busy, or follows the thread's abort or flush of the cycle before,
+  // goes no further than the epoch and stale marks
   assign rt_begin = event_begin & ~begin_held;
   assign rt_commit = event_commit & ~event_abort;
   assign rt_abort = abort_taken;

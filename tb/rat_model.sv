@@ -153,6 +153,8 @@ package rat_model;
     int spec_map [THREADS][MAP_ENTRIES];
     int ret_map [THREADS][MAP_ENTRIES];
     bit in_txn [THREADS];
+    // cycle of the thread's last abort or flush on ret_, taken or not
+    longint last_event [THREADS];
     int log_name [THREADS][$];
     int log_tag [THREADS][$];
     int queue_tag [THREADS][$];
@@ -233,6 +235,7 @@ package rat_model;
           references[t * MAP_ENTRIES + n] = 2;
         end
         in_txn[t] = 0;
+        last_event[t] = -10;
         log_name[t].delete();
         log_tag[t].delete();
         queue_tag[t].delete();
@@ -610,7 +613,10 @@ package rat_model;
 
       for (int t = 0; t < THREADS; t++) begin
         bit commit = commits[t];
-        bit stray = (aborts[t] || flushes[t]) && busy_seen[t];
+        // busy in the event's cycle, or an abort or flush of the thread, taken or not, in the cycle before
+        bit stray = (aborts[t] || flushes[t]) && (busy_seen[t] || last_event[t] == now - 1);
+        if (aborts[t] || flushes[t])
+          last_event[t] = now;
         if (commit && aborts[t]) begin
           errors_must[EVENTS] = 1;
           commit = 0;

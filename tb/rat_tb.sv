@@ -189,6 +189,8 @@ module rat_tb;
   longint stray_at;
   bit stray_is_flush;
   longint stray_sent;
+  bit stray_follow;
+  longint follow_sent;
 
   // traffic knobs
   bit offer_on;
@@ -239,6 +241,7 @@ module rat_tb;
   longint hold_fall [THREADS];
   longint hold_rise [THREADS];
   longint busy_fall [THREADS];
+  longint busy_rise [THREADS];
   longint request_rise [THREADS];
   int request_order [$];
 
@@ -595,6 +598,15 @@ module rat_tb;
     aborts = 0;
     flushes = 0;
     for (int t = 0; t < THREADS; t++) begin
+      // the other kind of event in the cycle right after the ignored one
+      if (t == stray_thread && stray_follow && stray_sent >= 0 && cycle == stray_sent + 1) begin
+        doom_thread(t);
+        flip_epoch(t);
+        aborts[t] = stray_is_flush;
+        flushes[t] = !stray_is_flush;
+        follow_sent = cycle;
+        continue;
+      end
       if (t == stray_thread && cycle == stray_at && seen_replay_busy[t]) begin
         doom_thread(t);
         flip_epoch(t);
@@ -796,6 +808,7 @@ module rat_tb;
       hold_fall[t] = -1;
       hold_rise[t] = -1;
       busy_fall[t] = -1;
+      busy_rise[t] = -1;
       request_rise[t] = -1;
     end
     crafted.delete();
@@ -803,6 +816,7 @@ module rat_tb;
     parked.delete();
     busy_slot_thread = -1;
     stray_thread = -1;
+    stray_follow = 0;
     forced[0].delete();
     forced[1].delete();
     inside_destinations = 0;
@@ -904,6 +918,8 @@ module rat_tb;
         hold_rise[t] = cycle;
       if (seen_replay_busy[t] && !sts_replay_busy[t])
         busy_fall[t] = cycle;
+      if (!seen_replay_busy[t] && sts_replay_busy[t])
+        busy_rise[t] = cycle;
       if (!seen_abort_req[t] && sts_abort_req[t]) begin
         request_rise[t] = cycle;
         request_order.push_back(t);
@@ -2645,6 +2661,75 @@ module rat_tb;
         model.report("bench: no ignored abort or flush fell in the last replay-busy cycle");
     end
 
+    // The cycle right after an abort or flush is covered as well, taken or not: an ignored event in busy cycle k
+    // is followed by the other kind in the next cycle, which is ignored too, so the thread is not busy again and
+    // keeps the transaction state that the first event left. The first event is an abort of the transaction or a
+    // flush inside it, and each kind of event follows in the last busy cycle's next in one of the sweeps.
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      int first = sweep / 2;
+      string first_kind = first == 0 ? "an abort" : "a flush";
+      bit last_hit = 0;
+      for (int k = 1; k <= 24 && !(last_hit && stray_sent < 0); k++) begin
+        longint busy_from;
+        bit txn_before;
+        restore_traffic();
+        stream_thread(0, 7);
+        offer_on = 1;
+        txn_limit[7] = 6;
+        begin_transaction(7);
+        wait_log(7, 6, 3000);
+        offer_on = 0;
+        wait_groups_out(1000);
+        send_event(7, 0, first == 0, first == 1);
+        while (!seen_replay_busy[7])
+          @(posedge clk);
+        busy_from = cycle;
+        txn_before = model.in_txn[7];
+        stray_sent = -1;
+        follow_sent = -1;
+        stray_is_flush = (k + sweep) % 2 == 0;
+        stray_at = busy_from + k;
+        stray_follow = 1;
+        stray_thread = 7;
+        wait_release(7, 500);
+        wait_cycles(8);
+        stray_thread = -1;
+        stray_follow = 0;
+        if (stray_sent >= 0) begin
+          if (follow_sent != stray_sent + 1)
+            model.report($sformatf("bench: thread 7: no event followed the ignored one of cycle %0d", stray_sent));
+          // after an abort of the transaction the begin hold falls with the release; after a flush inside it,
+          // it stays up
+          if (first == 0 && busy_fall[7] != hold_fall[7])
+            model.report($sformatf("thread 7: %s in busy cycle %0d and %s after it, sts_replay_busy fell in cycle %0d and sts_begin_hold in %0d",
+                                   stray_is_flush ? "flush" : "abort", stray_sent, stray_is_flush ? "abort" : "flush",
+                                   busy_fall[7], hold_fall[7]));
+          if (busy_rise[7] > stray_sent || seen_replay_busy[7])
+            model.report($sformatf("thread 7: %s in cycle %0d after an ignored %s in busy cycle %0d was taken: sts_replay_busy rose again in cycle %0d",
+                                   stray_is_flush ? "abort" : "flush", follow_sent, stray_is_flush ? "flush" : "abort",
+                                   stray_sent, busy_rise[7]));
+          if (model.in_txn[7] != txn_before)
+            model.report("bench: thread 7: the model's transaction state changed after the first event");
+          if (busy_fall[7] == stray_sent + 1) begin
+            last_hit = 1;
+            $display("errors: after %s, %s in the last busy cycle %0d and %s in the next",
+                     first_kind, stray_is_flush ? "flush" : "abort", stray_sent,
+                     stray_is_flush ? "abort" : "flush");
+          end
+          expect_error_bit(EVENTS, "abort or flush while replay-busy or right after another");
+          check_core_registers("after two ignored events");
+        end
+        if (model.in_txn[7]) begin
+          send_event(7, 1, 0, 0);
+          wait_release(7, 500);
+        end
+        quiesce();
+      end
+      if (!last_hit)
+        model.report($sformatf("bench: after %s, no ignored abort or flush fell in the last replay-busy cycle",
+                               first_kind));
+    end
+
     // commit and abort in one cycle
     restore_traffic();
     stream_thread(0, 4);
@@ -3241,6 +3326,7 @@ module rat_tb;
     @(negedge clk);
     case (test_name)
       "workload": cycle_limit = 40000;
+      "errors": cycle_limit = 60000;
       default: cycle_limit = 30000;
     endcase
     wait (cycle >= cycle_limit);
