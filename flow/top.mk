@@ -75,7 +75,7 @@ $(TOP_B0_RESULTS)/1_2_yosys.v:
 	$(MAKE) top-b0-synth
 
 $(TOP_B0_RESULTS)/eco_plan.tsv: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_B0_RESULTS)/1_2_yosys.v
-	$(TOP_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_PLAN=$(CURDIR)/$@ ECO_REMOVE="$(TOP_B0_REMOVE)" \
+	$(TOP_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_PLAN=$(CURDIR)/$@ ECO_REMOVE="$(TOP_B0_REMOVE)" ECO_PREFIX=b0 \
 	  ECO_HOLD="scan_en=0 test_mode=0" ECO_SKIP_OUTPUTS="scan_out*" RUN_SCRIPT=$(CURDIR)/flow/common/eco_cones.py \
 	  RUN_LOG_NAME_STEM=6_0_cones
 	test -f $@
@@ -86,9 +86,9 @@ TOP_REPORTS = build/rat_top/reports/asap7/rat_top/base
 
 $(TOP_B0_RESULTS)/6_0_eco.odb: $(TOP_B0_RESULTS)/eco_plan.tsv $(TOP_ECO_RESULTS)/6_final.odb \
 	$(TOP_ECO_RESULTS)/6_final.spef
-	$(TOP_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_PLAN=$(CURDIR)/$< \
-	  ECO_CHAINS=$(CURDIR)/$(TOP_REPORTS)/scan_chains.txt RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_b0.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_PLAN=$(CURDIR)/$< ECO_PREFIX=b0 \
+	  ECO_FREE_OUTPUTS=drain_done ECO_CHAINS=$(CURDIR)/$(TOP_REPORTS)/scan_chains.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_b0.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
 # the detailed route of the changed nets (the rule above, 30 GB), the flow's report and GDS with the B0 slice's layout,
@@ -97,12 +97,45 @@ top-b0-eco: $(TOP_B0_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_B0_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_B0_RESULTS)/6_1_fill.sdc
 	$(TOP_B0_FLOW) SKIP_REPORT_METRICS=1 do-6_final.sdc do-6_report do-gds
-	$(TOP_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_B0_RESULTS) ECO_CHECK=1 ECO_HOLD="scan_en=0 test_mode=0" \
+	$(TOP_B0_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_B0_RESULTS) ECO_CHECK=1 ECO_PREFIX=b0 ECO_HOLD="scan_en=0 test_mode=0" \
 	  ECO_SKIP_OUTPUTS="scan_out*" RUN_SCRIPT=$(CURDIR)/flow/common/eco_cones.py RUN_LOG_NAME_STEM=6_2_cones_check
 
-# repair, legalization of the changed cells and their global routes
-$(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
-	$(TOP_ECO_FLOW) run ECO_SOURCE=$(CURDIR)/$< ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+# Functional ECO of the base revision on a top routed from older RTL: the current sources are synthesized as a variant
+# of their own, and their changed cones go into the routed database as B0's do. The timing ECO then starts from its
+# database (TOP_ECO_SOURCE=$(TOP_FIX_RESULTS)/6_0_eco.odb) and routes its nets with its own. A top laid out from the
+# current sources needs none of this.
+TOP_FIX = fix
+TOP_FIX_RESULTS = build/rat_top/results/asap7/rat_top/$(TOP_FIX)
+TOP_FIX_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(TOP_FIX)
+
+.PHONY: top-fix top-fix-synth
+
+top-fix: $(TOP_FIX_RESULTS)/6_0_eco.odb
+
+top-fix-synth:
+	$(TOP_FIX_FLOW) synth
+
+$(TOP_FIX_RESULTS)/1_2_yosys.v:
+	$(MAKE) top-fix-synth
+
+$(TOP_FIX_RESULTS)/eco_plan.tsv: $(TOP_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/1_2_yosys.v
+	$(TOP_FIX_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_PLAN=$(CURDIR)/$@ ECO_PREFIX=fix \
+	  ECO_HOLD="scan_en=0 test_mode=0" ECO_SKIP_OUTPUTS="scan_out*" RUN_SCRIPT=$(CURDIR)/flow/common/eco_cones.py \
+	  RUN_LOG_NAME_STEM=6_0_cones
+	test -f $@
+
+$(TOP_FIX_RESULTS)/6_0_eco.odb: $(TOP_FIX_RESULTS)/eco_plan.tsv $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	$(TOP_FIX_FLOW) run ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_PLAN=$(CURDIR)/$< ECO_PREFIX=fix \
+	  ECO_CHAINS=$(CURDIR)/$(TOP_REPORTS)/scan_chains.txt RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_b0.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+# repair, legalization of the changed cells and their global routes; nets without wires in the source, such as those
+# of a functional ECO, are estimated
+TOP_ECO_SOURCE ?= $(TOP_RESULTS)/6_final.odb
+$(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_ECO_SOURCE) $(TOP_RESULTS)/6_final.spef
+	$(TOP_ECO_FLOW) run ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt \
 	  RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
@@ -110,11 +143,12 @@ $(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 # Detailed routing of the nets without wires, and fill, for the timing ECO and the B0 ECO. On run top-9's routed top
 # the router held 19 GB at a tenth of its first iteration and grew by about 4 GB a minute (run eco-1), so this step
 # needs a slot of its own.
-# An ECO's detailed route can stop with DRT-1231 (a pin without access point) on a net beside a changed cell that
-# kept its wires; the nets of the pins that the log names are then unrouted too and the route runs again, up to
-# three attempts, each from the database of the attempt before. An attempt keeps nothing of the route before it, so
-# each retry is a whole route again: in run top-17 attempts 1 and 2 each stopped in their seventh iteration, 58 and 41
-# minutes in, on pins of cells that the ECO had not touched.
+# An ECO's detailed route can stop with DRT-1231 when a worker's box holds a pin of a net but none of its access points
+# (run top-17: twice in the seventh iteration, on pins of cells that the ECO had not touched). The nets of the pins
+# that the log names then lose their wires in a copy of the attempt's input, and the route runs again from that copy.
+# The route is split in two calls so that a retry repeats only the second: the first ends after
+# TOP_ECO_FIRST_ITERATIONS iterations and saves its database, which is kept while the ECO's database is unchanged.
+TOP_ECO_FIRST_ITERATIONS ?= 6
 TOP_ROUTE_FLOW_$(TOP_ECO) = $(TOP_ECO_FLOW)
 TOP_ROUTE_FLOW_$(TOP_B0) = $(TOP_B0_FLOW) NUM_CORES=$(TOP_ECO_CORES)
 TOP_VARIANTS = build/rat_top/results/asap7/rat_top
@@ -122,22 +156,36 @@ TOP_VARIANTS = build/rat_top/results/asap7/rat_top
 TOP_ECO_ROUTES = $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.odb
 
 $(TOP_ECO_ROUTES): $(TOP_VARIANTS)/%/6_1_fill.odb: $(TOP_VARIANTS)/%/6_0_eco.odb
-	rm -f $(TOP_VARIANTS)/$*/6_0_eco_unrouted_*.odb
-	input=$(CURDIR)/$<; \
-	for attempt in 1 2 3; do \
-	  $(TOP_ROUTE_FLOW_$*) run ECO_ROUTE_INPUT=$$input RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; \
-	  test -f $@ && break; \
-	  pins=$$(grep -o 'Pin [^ ]* does not have access point' \
-	    build/rat_top/logs/asap7/rat_top/$*/6_0_eco_route_$$attempt.log | awk '{print $$2}' | sort -u | tr '\n' ' '); \
-	  test -n "$$pins" || break; \
-	  echo "$$pins" > $(TOP_VARIANTS)/$*/6_0_eco_unroute_pins_$$attempt.txt; \
-	  $(TOP_ROUTE_FLOW_$*) run ECO_UNROUTE_INPUT=$$input \
-	    ECO_UNROUTE_PINS_FILE=$(CURDIR)/$(TOP_VARIANTS)/$*/6_0_eco_unroute_pins_$$attempt.txt \
-	    ECO_UNROUTE_OUTPUT=$(CURDIR)/$(TOP_VARIANTS)/$*/6_0_eco_unrouted_$$attempt.odb \
-	    RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute_$$attempt || break; \
-	  input=$(CURDIR)/$(TOP_VARIANTS)/$*/6_0_eco_unrouted_$$attempt.odb; \
-	done
+	dir=$(CURDIR)/$(TOP_VARIANTS)/$*; \
+	logs=build/rat_top/logs/asap7/rat_top/$*; \
+	route() { \
+	  stage=$$1; input=$$2; output=$$3; shift 3; \
+	  for attempt in 1 2 3 4 5 6; do \
+	    $(TOP_ROUTE_FLOW_$*) run ECO_ROUTE_INPUT=$$input RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_route_$${stage}_$$attempt "$$@"; \
+	    test -f $$output && return 0; \
+	    pins=$$(grep -o 'Pin [^ ]* does not have access point' $$logs/6_0_eco_route_$${stage}_$$attempt.log \
+	      | awk '{print $$2}' | sort -u | tr '\n' ' '); \
+	    test -n "$$pins" || return 1; \
+	    echo "$$pins" > $$dir/6_0_eco_unroute_pins_$${stage}_$$attempt.txt; \
+	    $(TOP_ROUTE_FLOW_$*) run ECO_UNROUTE_INPUT=$$input \
+	      ECO_UNROUTE_PINS_FILE=$$dir/6_0_eco_unroute_pins_$${stage}_$$attempt.txt \
+	      ECO_UNROUTE_OUTPUT=$$dir/6_0_eco_unrouted_$${stage}_$$attempt.odb \
+	      RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute_$${stage}_$$attempt; \
+	    test -f $$dir/6_0_eco_unrouted_$${stage}_$$attempt.odb || return 1; \
+	    input=$$dir/6_0_eco_unrouted_$${stage}_$$attempt.odb; \
+	  done; \
+	  return 1; \
+	}; \
+	source=$$(md5sum < $< | cut -d' ' -f1); \
+	if ! test -f $$dir/6_0_eco_route_first.odb || test "$$(cat $$dir/6_0_eco_route_first.source 2>/dev/null)" != "$$source"; then \
+	  rm -f $$dir/6_0_eco_route_first.odb $$dir/6_0_eco_unrouted_*.odb; \
+	  route first $(CURDIR)/$< $$dir/6_0_eco_route_first.odb ECO_ROUTE_END_ITER=$(TOP_ECO_FIRST_ITERATIONS) \
+	    ECO_ROUTE_CHECKPOINT=$$dir/6_0_eco_route_first.odb || exit 1; \
+	  echo "$$source" > $$dir/6_0_eco_route_first.source; \
+	fi; \
+	rm -f $$dir/6_0_eco_unrouted_rest_*.odb $(CURDIR)/$@; \
+	route rest $$dir/6_0_eco_route_first.odb $(CURDIR)/$@
 	test -f $@
 
 top-eco: $(TOP_ECO_RESULTS)/6_1_fill.odb

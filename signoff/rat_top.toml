@@ -10,9 +10,12 @@ variant = "eco"
 # feed points of the drop analysis, written from the floorplan's grid (make top-power-sources); runs that judge no
 # layout point at signoff/rat_top.unplaced.toml
 power_sources = "build/rat_top/results/asap7/rat_top/base/rat_top.power.toml"
+# after a functional ECO of the routed top (make top-fix), the current sources as synthesized, with the database's
+# register names: build/rat_top/results/asap7/rat_top/fix/1_2_yosys_named.v
+synth = "build/rat_top/results/asap7/rat_top/base/1_2_yosys.v"
 
 [files]
-synth = "build/rat_top/results/asap7/rat_top/base/1_2_yosys.v"
+synth = "$synth"
 odb = "build/rat_top/results/asap7/rat_top/$variant/6_final.odb"
 gds = "build/rat_top/results/asap7/rat_top/$variant/6_final.gds"
 

@@ -22,6 +22,7 @@ parser.add_argument("--plan", default=environment.get("ECO_PLAN"))
 parser.add_argument("--named", default=environment.get("RESULTS_DIR", "") + "/1_2_yosys_named.v")
 parser.add_argument("--work", default=environment.get("RESULTS_DIR", "."))
 parser.add_argument("--check", action="store_true", default=environment.get("ECO_CHECK") == "1")
+parser.add_argument("--prefix", default=environment.get("ECO_PREFIX", "b0"))
 arguments = parser.parse_args()
 
 CHUNKS = 16
@@ -805,7 +806,7 @@ def make_plan(refused_keys, refused_cuts):
         # an existing net of the inverse function costs one inverter where the copied cone would cost more
         old = cut_for(net, ~signature & MASK) if signature is not None else None
         if old is not None and len(needed(net, set())) > 1:
-            name = f"b0_cell_{len(new_cells)}"
+            name = f"{arguments.prefix}_cell_{len(new_cells)}"
             mapped[net] = "new:" + new_net(net)
             new_cells.append((name, "INVx1_ASAP7_75t_L", {"A": "old:" + old, "Y": mapped[net]}))
             cuts[net] = (old, True)
@@ -813,7 +814,7 @@ def make_plan(refused_keys, refused_cuts):
             return mapped[net]
         if driver is None or driver[0] == "const":
             value = "1" if driver is not None and driver[1] == "1" else "0"
-            name = f"b0_tie_{len(new_cells)}"
+            name = f"{arguments.prefix}_tie_{len(new_cells)}"
             mapped[net] = "new:" + new_net(net)
             master = "TIEHIx1_ASAP7_75t_L" if value == "1" else "TIELOx1_ASAP7_75t_L"
             new_cells.append((name, master, {"H" if value == "1" else "L": mapped[net]}))
@@ -833,7 +834,7 @@ def make_plan(refused_keys, refused_cuts):
                     connections[other_pin] = mapped[other_net]
             elif other_net is not None:
                 connections[other_pin] = None
-        new_cells.append((f"b0_cell_{len(new_cells)}", master, connections, pins))
+        new_cells.append((f"{arguments.prefix}_cell_{len(new_cells)}", master, connections, pins))
         for input_pin in list(connections):
             if connections[input_pin] is None:
                 connections[input_pin] = map_net(pins[input_pin])
@@ -845,7 +846,7 @@ def make_plan(refused_keys, refused_cuts):
 
     def new_net(net):
         if net not in net_names:
-            net_names[net] = f"b0_net_{len(new_nets)}"
+            net_names[net] = f"{arguments.prefix}_net_{len(new_nets)}"
             new_nets.append(net_names[net])
         return net_names[net]
 
@@ -878,8 +879,8 @@ def make_plan(refused_keys, refused_cuts):
 
 
     def add_cell(master, connections):
-        name = f"b0_cell_{len(new_cells)}"
-        output = f"b0_net_{len(new_nets)}"
+        name = f"{arguments.prefix}_cell_{len(new_cells)}"
+        output = f"{arguments.prefix}_net_{len(new_nets)}"
         new_nets.append(output)
         connections = dict(connections)
         connections["Y"] = "new:" + output

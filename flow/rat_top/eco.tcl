@@ -12,9 +12,8 @@ read_db $::env(ECO_SOURCE)
 # database then carried that order into the detailed route, which read the kept wires as violations: 5.4 million after
 # the first iteration on run top-11's top, and 1.7 million on the routed slice against 834 without the extraction
 # (run eco-probe, 1 net in 100 unrouted).
-set spef [file rootname $::env(ECO_SOURCE)].spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 # layer RC of the estimates of the changed nets: the top's own, fitted to its extraction (make top-correlation)
 source $::env(LAYER_PARASITICS_FILE)
@@ -149,6 +148,19 @@ proc design_is_routed {args} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Nets that came without wires take a placement estimate, in place of no parasitics or of the extracted ones of a net
+# whose pins have changed. The estimator is set up by the first resizer command, so this follows repair_design.
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+      || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  incr estimated
+}
+puts "eco nets without wires estimated: $estimated"
 report_eco "after repair_design"
 
 # Loads still over the limit move behind a buffer of their net's driver cell at their centre. These are the scan

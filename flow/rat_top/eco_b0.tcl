@@ -258,16 +258,19 @@ foreach name [lsort -unique $empty_nets] {
   }
 }
 
-# the slices' drain_done outputs keep their nets, without a load
+# slice outputs that the revision no longer reads keep their nets, without a load
+set free_outputs [expr {[info exists ::env(ECO_FREE_OUTPUTS)] ? $::env(ECO_FREE_OUTPUTS) : ""}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set term [$inst findITerm drain_done]
-  if {$term eq "NULL"} continue
-  set net [$term getNet]
-  set loads [expr {$net eq "NULL" ? 0 : [llength [net_loads $net]]}]
-  puts "eco_b0: [$inst getName]/drain_done on [expr {$net eq "NULL" ? "no net" : [$net getName]}], $loads loads"
-  if {$loads > 0} {
-    error "eco_b0: [$inst getName]/drain_done still has loads: [net_loads $net]"
+  foreach pin $free_outputs {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [llength [net_loads $net]]}]
+    puts "eco_b0: [$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], $loads loads"
+    if {$loads > 0} {
+      error "eco_b0: [$inst getName]/$pin still has loads: [net_loads $net]"
+    }
   }
 }
 
@@ -366,7 +369,7 @@ proc estimate_changed {} {
 }
 
 proc report_new_paths {} {
-  set outputs [get_pins -of_objects [get_cells b0_*] -filter "direction == output"]
+  set outputs [get_pins -of_objects [get_cells $::env(ECO_PREFIX)_*] -filter "direction == output"]
   report_checks -path_delay max -corner slow -through $outputs -format end -group_path_count 8 -digits 1
   report_checks -path_delay min -corner fast -through $outputs -format end -group_path_count 8 -digits 1
 }
@@ -492,12 +495,12 @@ close $report
 # a bracket or backslash would read as a pattern, so each run of them is written as *
 set flop_count [llength $removals]
 set groups [list \
-  "removed flops, the drain state that B0 drops" [lrange $removed_names 0 [expr {$flop_count - 1}]] \
-  "gates of the drain state's cones and of the old hold inputs, left without a load" \
+  "removed flops, the state that the revision drops" [lrange $removed_names 0 [expr {$flop_count - 1}]] \
+  "gates of the changed cones and of the removed state's cones, left without a load" \
   [lrange $removed_names $flop_count end] \
   "start cells that the legalization of the new cells moved" $moved]
 set frozen [open $::env(RESULTS_DIR)/frozen.toml w]
-puts $frozen "# written by eco_b0.tcl from the B0 ECO on [file tail $::env(ECO_SOURCE)]/6_final.odb"
+puts $frozen "# written by eco_b0.tcl from the functional ECO on [file tail $::env(ECO_SOURCE)]/6_final.odb"
 puts $frozen {[frozen]}
 puts $frozen "except = \["
 set count 0
