@@ -67,12 +67,12 @@ global_route -start_incremental
 # the trunk and the other shared clock nets carry their wide rule from the tree stage on (clock_tree.tcl), so the
 # ECO no longer routes them again (run top-11's ECO rerouted every clock net and made u_control's registers late)
 
-# Drivers over the slew limit are sized up a step at a time on their extracted wires, before any estimate replaces
-# them: the resizer builds its buffer trees on Steiner estimates, and those missed most of the long routed nets that
-# it found over the limit (37 of 81 pins left in a first trial).
-proc slew_violators {} {
-  set report $::env(OBJECTS_DIR)/6_0_eco_slew.rpt
-  report_check_types -max_slew -violators > $report
+# Drivers over the slew or load limit are sized up a step at a time on their extracted wires, before any estimate
+# replaces them: the resizer builds its buffer trees on Steiner estimates, and those missed most of the long routed
+# nets that it found over the limit (37 of 81 pins left in a first trial).
+proc violators {{check max_slew}} {
+  set report $::env(OBJECTS_DIR)/6_0_eco_$check.rpt
+  report_check_types -$check -violators > $report
   set pins {}
   set stream [open $report]
   while {[gets $stream line] >= 0} {
@@ -110,7 +110,7 @@ proc next_size {cell} {
 set sized 0
 for {set round 0} {$round < 4} {incr round} {
   set drivers {}
-  foreach name [slew_violators] {
+  foreach name [concat [violators max_slew] [violators max_capacitance]] {
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
@@ -165,9 +165,10 @@ report_eco "after repair_design"
 
 # Loads still over the limit move behind a buffer of their net's driver cell at their centre. These are the scan
 # enable tree's clock gate pins, whose nets the BUFx24 drivers, already the largest, can't drive within the limit at
-# the fast corner (16 pins left in a first trial).
+# the fast corner (16 pins left in a first trial). A gate without a larger size takes a BUFx4f beside it for them
+# (run top-18: an OA21x2 at 328 ps on an output register's D pin).
 set far [dict create]
-foreach name [slew_violators] {
+foreach name [violators] {
   set pin [get_pins $name]
   if {[get_property $pin direction] eq "input"} {
     dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
@@ -180,15 +181,19 @@ dict for {net pins} $far {
     continue
   }
   set cell [get_property [get_cells -of_objects $driver] ref_name]
-  if {![string match BUF* $cell]} {
-    continue
-  }
   set xs {}
   set ys {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  if {[string match BUF* $cell]} {
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  } else {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
     lappend xs $x
     lappend ys $y
+    set cell BUFx4f_ASAP7_75t_L
   }
   set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
   set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
