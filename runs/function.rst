@@ -128,3 +128,32 @@ measured for the first time (lines 100%, branches 99.61%). The one branch
 missed at the top is the saturation of the controller's delay count at 65,535.
 The top's mutant run catches 30 of 30 and 20 of 20, and CI's B0 mutant run on
 the same commit passed.
+
+Run fn-5
+--------
+
+Run fn-5 added one test for the retire unit's filter of aborts and flushes,
+written before the mend and seen to fail on the retire unit of commit a3cd3d4
+(a Verilator build of that RTL with the new bench and the model's rule). The
+errors test sweeps an ignored event through the busy window of an abort of a
+transaction and of a flush inside one, and follows it in the next cycle with
+the other kind, in four sweeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test (run)
+     - before the mend
+     - after
+   * - abort or flush in the cycle after one ignored in the last busy cycle
+       (errors)
+     - taken in all four sweeps: ``sts_replay_busy`` rose again two cycles
+       after the ignored event, and the test ran into its watchdog
+     - ignored with ``EVENTS``, ``sts_replay_busy`` falls with the begin hold
+       after an abort and stays down, transaction state kept
+
+The errors test's watchdog is 60,000 cycles. With the mend, every test of both
+revisions passed in one local Verilator run each, and CI at commit a27c335
+read the top's lines at 100% and branches at 99.59% (B0: 100% and 99.61%),
+with 30 of 30 and 20 of 20 mutants caught at the top of both revisions. The
+branch left is the controller's delay count saturating at 65,535, as before.

@@ -135,7 +135,11 @@ that waits on a prefetch that cannot refill counts as pool pressure, retire
 slots are judged by the replay-busy status of their own cycle, and an abort
 or flush ignored in the last busy cycle no longer extends `sts_replay_busy`.
 The B0 patch's queue lets a drain read share its cycle with a push that
-completes no word (commit 639c259). Every routed top figure below from run
+completes no word (commit 639c259). A further change to the retire unit, in
+both revisions, has a failing test as its reason (commit 7016c0e, run fn-5):
+an abort or flush in the cycle right after one of its thread, taken or
+ignored, is ignored with `EVENTS`. It was taken into run top-17's routed top
+as a functional ECO (`make top-fix`, commit a27c335), not by a new layout. Every routed top figure below from run
 top-11 was made with the RTL before these changes.
 
 ## Status
