@@ -146,9 +146,10 @@ $(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_ECO_SOURCE) $(TOP_RESULTS)/6_final.spef
 # An ECO's detailed route can stop with DRT-1231 when a worker's box holds a pin of a net but none of its access points
 # (run top-17: twice in the seventh iteration, on pins of cells that the ECO had not touched). The nets of the pins
 # that the log names then lose their wires in a copy of the attempt's input, and the route runs again from that copy.
-# The route is split in two calls so that a retry repeats only the second: the first ends after
-# TOP_ECO_FIRST_ITERATIONS iterations and saves its database, which is kept while the ECO's database is unchanged.
-TOP_ECO_FIRST_ITERATIONS ?= 6
+# The route is split in two calls so that a retry repeats only the second: the first ends with iteration
+# TOP_ECO_FIRST_ITERATIONS, counted from 0 as the router does, and saves its database, which is kept while the ECO's
+# database is unchanged. Run top-18's first call to the end of iteration 6 stopped in it as run top-17's routes had.
+TOP_ECO_FIRST_ITERATIONS ?= 5
 TOP_ROUTE_FLOW_$(TOP_ECO) = $(TOP_ECO_FLOW)
 TOP_ROUTE_FLOW_$(TOP_B0) = $(TOP_B0_FLOW) NUM_CORES=$(TOP_ECO_CORES)
 TOP_VARIANTS = build/rat_top/results/asap7/rat_top

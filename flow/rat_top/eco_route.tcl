@@ -38,7 +38,7 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   puts "eco nets unrouted to route again from their guides: $unrouted"
 }
 
-# The route runs in two calls, each from a database of its own: the first stops after ECO_ROUTE_END_ITER iterations and
+# The route runs in two calls, each from a database of its own: the first stops after iteration ECO_ROUTE_END_ITER and
 # saves its result, so that a retry after DRT-1231 in the second starts from there. A second call routes no net that
 # has wires in its first three iterations and then rips up around the markers left.
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) \
@@ -51,7 +51,7 @@ if {![design_is_routed]} {
 
 if {[info exists ::env(ECO_ROUTE_CHECKPOINT)]} {
   set after [wires]
-  puts "eco route saved after $end_iteration iterations: [expr {[dict size $after] - [dict size $before]}] nets\
+  puts "eco route saved after iteration $end_iteration: [expr {[dict size $after] - [dict size $before]}] nets\
     routed that had no wires"
   write_db $::env(ECO_ROUTE_CHECKPOINT)
   exit
