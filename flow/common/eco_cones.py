@@ -1,6 +1,7 @@
 import argparse
 import fnmatch
 import gzip
+import itertools
 import os
 import random
 import re
@@ -23,6 +24,7 @@ parser.add_argument("--named", default=environment.get("RESULTS_DIR", "") + "/1_
 parser.add_argument("--work", default=environment.get("RESULTS_DIR", "."))
 parser.add_argument("--check", action="store_true", default=environment.get("ECO_CHECK") == "1")
 parser.add_argument("--prefix", default=environment.get("ECO_PREFIX", "b0"))
+parser.add_argument("--dont-use", nargs="*", default=environment.get("DONT_USE_CELLS", "").split())
 arguments = parser.parse_args()
 
 CHUNKS = 16
@@ -71,7 +73,9 @@ for path in arguments.liberty:
         if name in cells:
             continue
         body = text[match.end() - 1:block_end(text, match.end() - 1)]
-        cell = {"functions": {}, "state": None, "gate": "clock_gating_integrated_cell" in body}
+        area = re.search(r"\barea\s*:\s*([0-9.]+)", body)
+        cell = {"functions": {}, "state": None, "gate": "clock_gating_integrated_cell" in body,
+                "area": float(area.group(1)) if area else None}
         for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
             pin_body = body[pin.end() - 1:block_end(body, pin.end() - 1)]
             function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
@@ -749,7 +753,7 @@ def cone_nets(netlist, net, limit):
 # endpoint is copied whole rather than patched
 def make_plan(refused_keys, refused_cuts):
     global new_flops, new_cells, new_nets, mapped, cut_points, net_names, inverted, patched, copied, rewires, flops
-    global cuts
+    global cuts, merges
     new_flops = {}
     for key in added:
         name = revision.registers[key[4:]]
@@ -759,6 +763,19 @@ def make_plan(refused_keys, refused_cuts):
     mapped = {}
     cuts = {}
     cut_points = 0
+
+    # nets of the netlist with one function, which synthesis builds more than once for speed, are built once
+    merges = {}
+    twins = {}
+
+    def twin_for(net, signature):
+        twin = twins.get(signature)
+        return twin if twin is not None and (net, twin) not in refused_cuts else None
+
+    def add_twin(net):
+        signature = revision.values.get(net)
+        if signature is not None and signature not in (0, MASK):
+            twins.setdefault(signature, net)
 
     def cut_for(net, signature):
         for old in index.get(signature, []):
@@ -811,6 +828,12 @@ def make_plan(refused_keys, refused_cuts):
             new_cells.append((name, "INVx1_ASAP7_75t_L", {"A": "old:" + old, "Y": mapped[net]}))
             cuts[net] = (old, True)
             cut_points += 1
+            add_twin(net)
+            return mapped[net]
+        twin = twin_for(net, signature) if signature is not None else None
+        if twin is not None:
+            mapped[net] = mapped[twin]
+            merges[net] = twin
             return mapped[net]
         if driver is None or driver[0] == "const":
             value = "1" if driver is not None and driver[1] == "1" else "0"
@@ -838,6 +861,9 @@ def make_plan(refused_keys, refused_cuts):
         for input_pin in list(connections):
             if connections[input_pin] is None:
                 connections[input_pin] = map_net(pins[input_pin])
+        for other_pin, other_net in pins.items():
+            if other_net is not None and direction(master, other_pin) == "OUTPUT":
+                add_twin(other_net)
         return mapped[net]
 
 
@@ -864,7 +890,8 @@ def make_plan(refused_keys, refused_cuts):
                     found.add(("tie", current))
                 continue
             signature = revision.values.get(current)
-            if signature is not None and cut_for(current, signature) is not None:
+            if signature is not None and (cut_for(current, signature) is not None
+                                          or twin_for(current, signature) is not None):
                 continue
             if driver[0] in found:
                 continue
@@ -1012,6 +1039,8 @@ def make_plan(refused_keys, refused_cuts):
         else:
             mapped_net = build_patch(best[1], best[2], best[3], signatures[best[1]], "old:" + old_net)
             patched += 1
+            mapped.setdefault(source, mapped_net)
+            add_twin(source)
         print(f"  {key}: {full} cells copied whole, {best[0] if best else '-'} patched, "
               f"{len(new_cells) - before} added")
         for name, pin in old_endpoints[key][1]:
@@ -1060,6 +1089,153 @@ def planned_netlist():
     return netlist
 
 
+# A gate whose only load is another planned gate is merged into it where one cell of the library has the function of
+# the two over their inputs, six at most; the copied gates were mapped for delay, and each patch is built alone.
+def merge_library():
+    found = {}
+    for name, cell in sorted(cells.items()):
+        if cell["state"] or cell["gate"] or len(cell["functions"]) != 1 or cell["area"] is None \
+                or name.startswith(("TIE", "BUF", "HB")) or name not in masters or masters[name].isBlock() \
+                or any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.dont_use):
+            continue
+        function = list(cell["functions"].values())[0]
+        pins = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function)))
+        if not pins or len(pins) > 6:
+            continue
+        area = cell["area"]
+        rows = row_patterns(len(pins))
+        table_mask = (1 << (1 << len(pins))) - 1
+        for order in itertools.permutations(range(len(pins))):
+            table = evaluate(function, {pin: rows[order[index]] for index, pin in enumerate(pins)}) & table_mask
+            key = (len(pins), table)
+            if key not in found or area < found[key][2]:
+                found[key] = (name, {pin: order[index] for index, pin in enumerate(pins)}, area)
+    return found
+
+
+def merge_gates():
+    global new_cells, new_nets
+    outputs = {}
+    for index, entry in enumerate(new_cells):
+        for pin, token in entry[2].items():
+            if direction(entry[1], pin) == "OUTPUT":
+                outputs[index] = token
+    loads = {}
+    for entry in new_cells:
+        for pin, token in entry[2].items():
+            if direction(entry[1], pin) != "OUTPUT":
+                loads[token] = loads.get(token, 0) + 1
+    for token in [token for _, _, token in rewires] + [flop[2] for flop in flops]:
+        loads[token] = loads.get(token, 0) + 2
+    driver = {token: index for index, token in outputs.items()}
+    cells_now = {index: (entry[1], dict(entry[2])) for index, entry in enumerate(new_cells)
+                 if index in outputs and len([pin for pin in entry[2] if direction(entry[1], pin) == "OUTPUT"]) == 1}
+
+    def inputs_of(index):
+        master, connections = cells_now[index]
+        return [(pin, token) for pin, token in connections.items() if direction(master, pin) != "OUTPUT"]
+
+    before = len(new_cells)
+    merged = set()
+    changed = True
+    while changed:
+        changed = False
+        for index in sorted(cells_now):
+            if index in merged or not inputs_of(index):
+                continue
+            inner = [driver[token] for _, token in inputs_of(index)
+                     if token in driver and driver[token] in cells_now and driver[token] not in merged
+                     and loads.get(token) == 1 and inputs_of(driver[token])]
+            for size in range(len(inner), 0, -1):
+                done = False
+                for group in itertools.combinations(inner, size):
+                    leaves = []
+                    for member in group + (index,):
+                        for _, token in inputs_of(member):
+                            if token not in leaves and not (token in driver and driver[token] in group):
+                                leaves.append(token)
+                    if len(leaves) > 6:
+                        continue
+                    rows = row_patterns(len(leaves))
+                    values = {token: rows[position] for position, token in enumerate(leaves)}
+                    for member in group + (index,):
+                        master, connections = cells_now[member]
+                        result = evaluate(cells[master]["functions"][[pin for pin in connections
+                                                                      if direction(master, pin) == "OUTPUT"][0]],
+                                          {pin: values[token] for pin, token in inputs_of(member)})
+                        values[outputs[member]] = result
+                    table = values[outputs[index]] & ((1 << (1 << len(leaves))) - 1)
+                    match = merge_table.get((len(leaves), table))
+                    if match is None:
+                        continue
+                    master, order, _ = match
+                    connections = {pin: leaves[position] for pin, position in order.items()}
+                    output_pin = list(cells[master]["functions"])[0]
+                    connections[output_pin] = outputs[index]
+                    cells_now[index] = (master, connections)
+                    merged.update(group)
+                    changed = done = True
+                    break
+                if done:
+                    break
+
+    # a gate with a few loads, all planned gates, goes where each load takes it into one cell
+    def absorbed(index, member):
+        leaves = []
+        for _, token in inputs_of(member) + inputs_of(index):
+            if token not in leaves and token != outputs[member]:
+                leaves.append(token)
+        if len(leaves) > 6:
+            return None
+        rows = row_patterns(len(leaves))
+        values = {token: rows[position] for position, token in enumerate(leaves)}
+        for step in (member, index):
+            master, connections = cells_now[step]
+            output_pin = [pin for pin in connections if direction(master, pin) == "OUTPUT"][0]
+            values[outputs[step]] = evaluate(cells[master]["functions"][output_pin],
+                                             {pin: values[token] for pin, token in inputs_of(step)})
+        match = merge_table.get((len(leaves), values[outputs[index]] & ((1 << (1 << len(leaves))) - 1)))
+        if match is None:
+            return None
+        master, order, _ = match
+        connections = {pin: leaves[position] for pin, position in order.items()}
+        connections[list(cells[master]["functions"])[0]] = outputs[index]
+        return master, connections
+
+    users = {}
+    for index in cells_now:
+        for _, token in inputs_of(index):
+            users.setdefault(token, set()).add(index)
+    changed = True
+    while changed:
+        changed = False
+        for member in sorted(cells_now):
+            token = outputs[member]
+            if member in merged or not inputs_of(member) or loads.get(token, 0) > 3 \
+                    or len(users.get(token, ())) != loads.get(token, 0):
+                continue
+            loads_now = sorted(index for index in users[token] if index not in merged)
+            replaced = {index: absorbed(index, member) for index in loads_now}
+            if not loads_now or any(value is None for value in replaced.values()):
+                continue
+            for index, value in replaced.items():
+                cells_now[index] = value
+                for _, other in inputs_of(index):
+                    users.setdefault(other, set()).add(index)
+            merged.add(member)
+            changed = True
+
+    new_cells = [(entry[0], cells_now[index][0], cells_now[index][1]) if index in cells_now else entry
+                 for index, entry in enumerate(new_cells) if index not in merged]
+    used = [token for entry in new_cells for token in entry[2].values()] + \
+        [token for _, _, token in rewires] + [flop[2] for flop in flops] + [flop[3] for flop in flops if flop[3]]
+    new_nets = list(dict.fromkeys(token[4:] for token in used if token.startswith("new:")))
+    print(f"planned gates merged into one cell with their only load: {before} before, {len(new_cells)} after")
+
+
+merge_table = merge_library()
+
+
 # a plan that the check patterns tell apart from the netlist gives up the cuts that they tell apart, or where every
 # cut holds, patches of the endpoints that differ
 # a plan that passes the patterns goes to ABC, whose counterexample joins the check patterns
@@ -1069,6 +1245,7 @@ examples = []
 random_checks = len(checks)
 while True:
     make_plan(refused_keys, refused_cuts)
+    merge_gates()
     planned = planned_netlist()
     differing = set()
     for check_words, check_revision, check_database, revision_found, _ in checks:
@@ -1090,6 +1267,10 @@ while True:
             value = check_database.net(old, check_words)
             if check_revision.net(net, check_words) != (~value & MASK if inverse else value):
                 wrong.add((net, old))
+    for net, twin in merges.items():
+        for check_words, check_revision, _, _, _ in checks:
+            if check_revision.net(net, check_words) != check_revision.net(twin, check_words):
+                wrong.add((net, twin))
     if wrong:
         print(f"  refused cuts: {len(wrong)}")
         for net, old in sorted(wrong):
@@ -1103,7 +1284,7 @@ while True:
     refused_keys.update(differing)
 
 print(f"new flops: {len(flops)}, new cells: {len(new_cells)}, new nets: {len(new_nets)}, "
-      f"cut at existing nets: {cut_points}, endpoints rewired: {len(rewires)}")
+      f"cut at existing nets: {cut_points}, shared within the plan: {len(merges)}, endpoints rewired: {len(rewires)}")
 
 with open(arguments.plan, "w") as plan:
     for net in new_nets:
