@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# the new flops may take the scan twins of DFFHQNx2 and x3, which the list bars with every scan cell, so that a new
+# register with many loads is sized rather than buffered
+unset_dont_use {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -59,6 +62,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set nets_before [connectivity]
+set loads_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set loads_before [$net getName] [llength [net_loads $net]]
+}
 set shapes_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -147,33 +155,6 @@ while {[gets $plan line] >= 0} {
 close $plan
 puts "eco: [dict size $new_nets] nets, [llength $new_cells] cells of which [llength $new_flops] flops, [llength $rewired] endpoints rewired"
 
-# feed buffers: an existing net that gains four or more loads drives them through one new buffer, which the repair
-# below sizes or splits, since no start cell is sized and no existing net is buffered
-set gained [dict create]
-foreach inst $new_cells {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$term isInputSignal] && [dict exists $nets_before [$net getName]]} {
-      dict lappend gained [$net getName] $term
-    }
-  }
-}
-set feeds 0
-dict for {name terms} $gained {
-  if {[llength $terms] < 4} continue
-  set feed [odb::dbInst_create $block [plan_master BUFx2_ASAP7_75t_L] b0_feed_$feeds]
-  set feed_net [odb::dbNet_create $block b0_feed_net_$feeds]
-  [$feed findITerm A] connect [$block findNet $name]
-  [$feed findITerm Y] connect $feed_net
-  foreach term $terms {
-    $term disconnect
-    $term connect $feed_net
-  }
-  lappend new_cells $feed
-  incr feeds
-}
-puts "eco: $feeds feed buffers"
-
 # dead gates: drivers of nets that lost their last load, back through their inputs
 set removed {}
 set removed_names {}
@@ -218,6 +199,36 @@ puts "eco: [llength $removed] dead cells removed"
 foreach name $removed {
   puts "  removed $name"
 }
+
+# feed buffers: an existing net that gains four or more loads, counted after the sweep, drives its new loads through
+# one new buffer beside its driver, which the repair below sizes or splits, since no start cell is sized and no
+# existing net is buffered; the sweep takes about as many loads off the pointer and count registers' outputs as the
+# plan puts on them (run top-16: 24 nets gained four or more new loads, 11 of them four or more in all)
+set gained [dict create]
+foreach inst $new_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isInputSignal] && [dict exists $nets_before [$net getName]]} {
+      dict lappend gained [$net getName] $term
+    }
+  }
+}
+set feeds {}
+dict for {name terms} $gained {
+  set net [$block findNet $name]
+  if {[llength [net_loads $net]] - [dict get $loads_before $name] < 4} continue
+  set feed [odb::dbInst_create $block [plan_master BUFx2_ASAP7_75t_L] b0_feed_[llength $feeds]]
+  set feed_net [odb::dbNet_create $block b0_feed_net_[llength $feeds]]
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  foreach term $terms {
+    $term disconnect
+    $term connect $feed_net
+  }
+  lappend new_cells $feed
+  lappend feeds $feed
+}
+puts "eco: [llength $feeds] feed buffers"
 
 # placement of the new cells alone, every other cell locked
 # the global placer spreads them at the flow's density from their neighbours' centre: packed into a room beside the
@@ -324,18 +335,34 @@ dict for {references flops} $groups {
   }
 }
 
-# the new flops sit by the register whose leaf they share, so that the leaf's wires stay short, and the other new cells
-# are placed again around them
+# the new flops sit by the register whose leaf they share, so that the leaf's wires stay short, and each feed buffer
+# by its driver, so that the held driver's net stays short; the other new cells are placed again around them
+foreach feed $feeds {
+  set driver [[$feed findITerm A] getNet]
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal]} {
+      $feed setLocation {*}[[$term getInst] getLocation]
+    }
+  }
+  foreach term [$driver getBTerms] {
+    lassign [$term getFirstPinLocation] found x y
+    if {$found} {
+      $feed setLocation $x $y
+    }
+  }
+  $feed setPlacementStatus PLACED
+}
 set flop_insts [lmap entry $new_flops {lindex $entry 0}]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $cells_before [$inst getName]] || $inst in $flop_insts)} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $cells_before [$inst getName]] || $inst in $flop_insts
+                                                 || $inst in $feeds)} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 foreach inst $new_cells {
-  if {$inst ni $flop_insts} {
+  if {$inst ni $flop_insts && $inst ni $feeds} {
     $inst setPlacementStatus NONE
   }
 }

@@ -19,6 +19,8 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# the new flops take the scan twins of DFFHQNx2 and x3 as in the ECO step
+unset_dont_use {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 proc report_size {stage} {
@@ -33,11 +35,26 @@ report_size "before"
 # fill leaves first, since a held cell can't be removed
 remove_fillers
 
-# the B0 ECO's own cells (b0_cell_*, b0_feed_*, b0_repair_*) may change; every other cell is held
+# the B0 ECO's own cells (b0_cell_*, b0_feed_*, b0_repair_* and the new flops of the plan) may change; every other
+# cell is held
+set flop_names [dict create]
+set plan [open $::env(ECO_PLAN)]
+while {[gets $plan line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "flop"} {
+    dict set flop_names [lindex $fields 1] 1
+    dict set flop_names [string map {\\ {}} [lindex $fields 1]] 1
+  }
+}
+close $plan
+proc eco_cell {name} {
+  expr {[string match b0_* $name] || [dict exists $::flop_names $name]}
+}
+
 set block [ord::get_db_block]
 set new {}
 foreach inst [$block getInsts] {
-  if {[string match b0_* [$inst getName]]} {
+  if {[eco_cell [$inst getName]]} {
     lappend new $inst
   } else {
     $inst setDoNotTouch 1
@@ -72,7 +89,7 @@ proc next_size {cell} {
     set candidate_name [get_name $candidate]
     set barred 0
     foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $candidate_name]} {
+      if {[string match $pattern $candidate_name] && ![regexp {^SDFHx[23]_} $candidate_name]} {
         set barred 1
       }
     }
@@ -103,7 +120,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach name [slew_violators] {
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
       set inst [get_full_name [get_cells -of_objects $driver]]
-      if {[string match b0_* $inst] && $inst ni $drivers} {
+      if {[eco_cell $inst] && $inst ni $drivers} {
         lappend drivers $inst
       }
     }
@@ -126,15 +143,15 @@ puts "eco size: slew drivers sized up: $sized"
 report_size "after slew driver sizing"
 
 # Pins still over the limit on a net whose driver is a base cell, which is held: first the ECO's loads on that net move
-# behind a new buffer at their centre, so that the base driver sees its own loads again; where pins are still over,
-# every load of the net moves behind a buffer beside the driver (run b0-8: the loads of u_queue.count[7]'s output,
-# which the ECO rerouted, stayed at 375 ps once its one new load had moved)
+# behind a new buffer beside the driver, so that the base driver sees its own loads and a short wire again; where pins
+# are still over, every load of the net moves behind a buffer there too. A buffer at the new loads' centre left the
+# long wire on the held driver, and four nets took a second buffer in run top-16.
 proc held_driver_nets {} {
   set found {}
   foreach name [slew_violators] {
     set net [get_nets -of_objects [get_pins $name]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || [string match b0_* [get_full_name [get_cells -of_objects $driver]]]} {
+    if {[llength $driver] != 1 || [eco_cell [get_full_name [get_cells -of_objects $driver]]]} {
       continue
     }
     if {[get_full_name $net] ni $found} {
@@ -159,18 +176,14 @@ foreach step {new all} {
   foreach net [held_driver_nets] {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-      if {$step eq "all" || [string match b0_* [get_full_name [get_cells -of_objects $pin]]]} {
+      if {$step eq "all" || [eco_cell [get_full_name [get_cells -of_objects $pin]]]} {
         lappend loads $pin
       }
     }
     if {![llength $loads]} {
       continue
     }
-    if {$step eq "all"} {
-      set location [centre [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-    } else {
-      set location [centre $loads]
-    }
+    set location [centre [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
     # the held cells of the net are let go for the insertion alone, which rewires their pins but neither moves nor
     # resizes them
     set freed {}
@@ -202,7 +215,7 @@ foreach name [slew_violators] {
     continue
   }
   set cell [get_cells -of_objects $driver]
-  if {![string match b0_* [get_full_name $cell]] || [next_size [get_lib_cells -of_objects $cell]] ne ""} {
+  if {![eco_cell [get_full_name $cell]] || [next_size [get_lib_cells -of_objects $cell]] ne ""} {
     continue
   }
   if {[get_full_name $net] ni $topped} {
@@ -231,7 +244,7 @@ foreach net $topped {
 
 set new {}
 foreach inst [$block getInsts] {
-  if {[string match b0_* [$inst getName]]} {
+  if {[eco_cell [$inst getName]]} {
     lappend new $inst
   }
 }
