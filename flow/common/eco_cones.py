@@ -965,30 +965,7 @@ def make_plan(refused_keys, refused_cuts):
 
     # a changed endpoint is patched where it can be: new = select ? value : old, with the old function kept on its own
     # net; the select covers every pattern on which the two differ, and the value equals the new function under it
-    inverted = {}
-    patched = 0
-    copied = 0
-    rewires = []
-    for key in changed:
-        signature, targets = new_endpoints[key]
-        source = revision.netlist.instances[targets[0][0]][1].get(targets[0][1]) if targets[0][0] != "port" else \
-            dict(revision.netlist.outputs)[targets[0][1]]
-        old_name, old_pin = old_endpoints[key][1][0]
-        old_net = database.netlist.instances[old_name][1][old_pin] if old_name != "port" else \
-            dict(database.netlist.outputs)[old_pin]
-        # the pins' own functions: a flop's next state is the inverse of its D pin where its output is QN
-        signature = revision.net(source, words)
-        old_signature = database.net(old_net, words)
-        difference = signature ^ old_signature
-        candidates = [("B", net) for net in cone_nets(revision.netlist, source, 600)] + \
-            [("A", net) for net in cone_nets(database.netlist, old_net, 600) if net not in tainted]
-        if old_net in tainted:
-            candidates = []
-        signatures = {}
-        for kind, net in candidates:
-            value = (revision.values if kind == "B" else database.values).get(net)
-            if value is not None:
-                signatures[(kind, net)] = value
+    def search(signature, difference, signatures):
         costs = {}
 
         def cost(candidate):
@@ -996,7 +973,6 @@ def make_plan(refused_keys, refused_cuts):
                 costs[candidate] = set() if candidate[0] != "B" else needed(candidate[1], set())
             return costs[candidate]
 
-        full = len(cost(("B", source)))
         cheap = [candidate for candidate in signatures if not cost(candidate)]
         best = None
         for select, select_signature in signatures.items():
@@ -1032,6 +1008,36 @@ def make_plan(refused_keys, refused_cuts):
                             total = select_cost + 3
                             if best is None or total < best[0]:
                                 best = (total, select, polarity, ("gate", gate, first, second))
+        return best, cost
+
+
+    inverted = {}
+    patched = 0
+    copied = 0
+    rewires = []
+    outputs = []
+    for key in changed:
+        signature, targets = new_endpoints[key]
+        source = revision.netlist.instances[targets[0][0]][1].get(targets[0][1]) if targets[0][0] != "port" else \
+            dict(revision.netlist.outputs)[targets[0][1]]
+        old_name, old_pin = old_endpoints[key][1][0]
+        old_net = database.netlist.instances[old_name][1][old_pin] if old_name != "port" else \
+            dict(database.netlist.outputs)[old_pin]
+        # the pins' own functions: a flop's next state is the inverse of its D pin where its output is QN
+        signature = revision.net(source, words)
+        old_signature = database.net(old_net, words)
+        difference = signature ^ old_signature
+        candidates = [("B", net) for net in cone_nets(revision.netlist, source, 600)] + \
+            [("A", net) for net in cone_nets(database.netlist, old_net, 600) if net not in tainted]
+        if old_net in tainted:
+            candidates = []
+        signatures = {}
+        for kind, net in candidates:
+            value = (revision.values if kind == "B" else database.values).get(net)
+            if value is not None:
+                signatures[(kind, net)] = value
+        best, cost = search(signature, difference, signatures)
+        full = len(cost(("B", source)))
         before = len(new_cells)
         if best is None or best[0] >= full or key in refused_keys:
             mapped_net = map_net(source)
@@ -1041,6 +1047,7 @@ def make_plan(refused_keys, refused_cuts):
             patched += 1
             mapped.setdefault(source, mapped_net)
             add_twin(source)
+        outputs.append((mapped_net, signature))
         print(f"  {key}: {full} cells copied whole, {best[0] if best else '-'} patched, "
               f"{len(new_cells) - before} added")
         for name, pin in old_endpoints[key][1]:
@@ -1054,7 +1061,25 @@ def make_plan(refused_keys, refused_cuts):
         if twin == master:
             fail(f"{name} is a {master}, which has no scan twin")
         before = len(new_cells)
-        data = map_net(pins["D"])
+
+        # the new function of a changed endpoint next to this one, patched by a select like a changed endpoint, where
+        # that is cheaper than the copied cone: the saved tail loads the new tail on save
+        choice = None
+        signature = revision.net(pins["D"], words)
+        if key not in refused_keys:
+            signatures = {("B", net): revision.values[net] for net in cone_nets(revision.netlist, pins["D"], 600)
+                          if net in revision.values}
+            for base, base_signature in sorted(outputs, key=lambda item: bin(item[1] ^ signature).count("1"))[:4]:
+                best, cost = search(signature, signature ^ base_signature, signatures)
+                if best is not None and best[0] < len(cost(("B", pins["D"]))) and \
+                        (choice is None or best[0] < choice[0][0]):
+                    choice = (best, base)
+        if choice is not None:
+            best, base = choice
+            data = build_patch(best[1], best[2], best[3], signatures[best[1]], base)
+            mapped.setdefault(pins["D"], data)
+        else:
+            data = map_net(pins["D"])
         output = map_net(pins["QN"]) if pins.get("QN") else None
         print(f"  {key}: {len(new_cells) - before} added")
         clock = pins["CLK"]
