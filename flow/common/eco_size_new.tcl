@@ -114,32 +114,59 @@ proc slew_violators {} {
   return $pins
 }
 
-set sized 0
-for {set round 0} {$round < 4} {incr round} {
-  set drivers {}
-  foreach name [slew_violators] {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      set inst [get_full_name [get_cells -of_objects $driver]]
-      if {[eco_cell $inst] && $inst ni $drivers} {
-        lappend drivers $inst
+# the worst pin's limit, which the Liberty gives
+proc slew_limit {} {
+  set report $::env(OBJECTS_DIR)/6_0_size_limit.rpt
+  report_check_types -max_slew > $report
+  set stream [open $report]
+  set limit ""
+  while {[gets $stream line] >= 0} {
+    if {$limit eq ""} {
+      regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $line -> limit
+    }
+  }
+  close $stream
+  if {$limit eq ""} {
+    error "eco size: no slew limit in $report"
+  }
+  return $limit
+}
+
+# The ECO's drivers are sized to SLEW_MARGIN under the limit, since their nets are routed again after this pass and
+# the setup repair may size their loads up: in run b0-10 b0_feed_2 was sized to BUFx4, and its net read 326 ps against
+# 320 ps at sign-off.
+set slew_limit [slew_limit]
+proc size_slew_drivers {} {
+  set_max_transition [expr {$::slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        if {[eco_cell $inst] && $inst ni $drivers} {
+          lappend drivers $inst
+        }
       }
     }
-  }
-  set changed_round 0
-  foreach inst $drivers {
-    set cell [get_lib_cells -of_objects [get_cells $inst]]
-    set next [next_size $cell]
-    if {$next ne "" && [replace_cell $inst [get_name $next]]} {
-      puts "eco size: slew driver $inst [get_name $cell] to [get_name $next]"
-      incr sized
-      incr changed_round
+    set changed_round 0
+    foreach inst $drivers {
+      set cell [get_lib_cells -of_objects [get_cells $inst]]
+      set next [next_size $cell]
+      if {$next ne "" && [replace_cell $inst [get_name $next]]} {
+        puts "eco size: slew driver $inst [get_name $cell] to [get_name $next]"
+        incr sized
+        incr changed_round
+      }
+    }
+    if {$changed_round == 0} {
+      break
     }
   }
-  if {$changed_round == 0} {
-    break
-  }
+  set_max_transition $::slew_limit [current_design]
+  puts "eco size: slew drivers sized up: $sized"
 }
-puts "eco size: slew drivers sized up: $sized"
+size_slew_drivers
 report_size "after slew driver sizing"
 
 # Pins still over the limit on a net whose driver is a base cell, which is held: first the ECO's loads on that net move
@@ -256,6 +283,8 @@ report_size "after load splits"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_size "after setup sizing"
+size_slew_drivers
+report_size "after slew driver sizing again"
 report_checks -path_delay max -group_path_count 3 -format end
 
 # Base paths under the margin: held cells on them may be sized, in place only. The first pass's route reroutes
