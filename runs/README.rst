@@ -450,6 +450,17 @@ figure is the fast corner's.
      - 321 added
      - not read
      - `slice-b0`_
+   * - b0-10
+     - rat_slice B0, run top-16's netlist, merged plan, feeds after the sweep, sizing to 10% under the slew limit
+     - routed, final; sign-off stopped after its timing groups, then timing, frozen and goals on the final database
+     - +1.4 (sign-off, SS func)
+     - 0
+     - +10.0
+     - not reported
+     - 0 (route of the sizing pass)
+     - 332 added
+     - not read
+     - `slice-b0`_
    * - top-b0-1
      - rat_top B0, functional ECO on run top-10's routed top
      - database before detailed route; not routed

@@ -628,3 +628,130 @@ alone.
 The 375 cells are 308 gates and 10 flops of the changed cones, 24 feed
 buffers, 16 repair buffers of the first pass and 17 of the sizing pass. The
 cell goal of 300 stays in ``signoff/pending``.
+
+Run b0-10
+---------
+
+Run b0-10 is run top-16's B0 slice built again from the same B0 netlist and
+timing ECO database (``make slice-b0-eco``, four threads) with commits
+212b015 and 791bc65, to find where its 375 cells came from and cut them.
+
+The plan's gates come from the netlist one for one, and synthesis mapped
+them for delay. Where a planned gate's loads are all planned gates and one
+library cell has the function of the gate and its load over their inputs
+(six at most, matched by truth table over every pin order), the two become
+that cell. The B0 RTL was left as it is. Six formulations of the queue that
+keep its behaviour were planned on the plan step alone: the occupancy as the
+pointers' distance, the drain's stop without its redundant terms, both, the
+occupancy update split in two, the stop and the discard's occupancy from one
+distance from head to saved tail, and that with the head moved to the saved
+tail or the next word. They planned 303, 326, 340, 324, 420 and 393 gates
+before merging, against 308, since ABC maps each variant's queue afresh.
+Yosys's ``equiv_simple`` proved the last two equal to the patch's queue at
+every register; the others were not proved and none was simulated.
+
+Feed buffers went on every existing net with four or more new loads counted
+before the sweep, which takes about as many loads off the pointer and count
+registers' outputs: of run top-16's 24 feed nets, 11 gained four or more
+loads in all. The feeds now follow the sweep and sit by their drivers. The
+new flops take SDFHx2 and SDFHx3 (the scan twins of DFFHQNx2 and x3) where
+they drive many loads, and the sizing pass buffers a held driver's new
+loads beside the driver rather than at their centre, where run top-16's
+four such nets took a second buffer. From its logs::
+
+    planned gates merged into one cell with their only load: 308 before, 296 after
+    new flops: 10, new cells: 296, new nets: 306, cut at existing nets: 78, shared within the plan: 1, endpoints rewired: 82
+    planned database proved equal to the netlist by ABC at every changed and added endpoint
+    eco: 127 dead cells removed
+    eco: 11 feed buffers
+    [INFO RSZ-0039] Resized 4 instances.
+    [INFO RSZ-0038] Inserted 11 buffers in 6 nets.
+    eco: cells added 328, moved 0, resized 0, removed 127
+    eco: 1187 nets with other wires than at the start, 669 of them outside the changed nets
+    eco size: before                  worst slack max -42.6, 63 slew violations
+    eco size: slew drivers sized up: 5      (two saved-tail flops to SDFHx2)
+    eco size: load splits: 4
+    eco size: base cells sized in place: 1, sizes taken back for want of room: 1
+    eco size: after sizing in place on base paths   worst slack max 2.8, 2 slew violations
+    eco_cones: ABC proves every endpoint of the database equal to the netlist's
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added (none moved)
+     - run top-16
+     - run b0-10
+   * - gates of the changed cones
+     - 308
+     - 296
+   * - flops
+     - 10
+     - 10 (``reload`` and ``saved_tail[0:1]`` at SDFHx2)
+   * - feed buffers
+     - 24
+     - 11
+   * - buffers of the first pass's repair
+     - 16
+     - 11
+   * - buffers of the sizing pass
+     - 17
+     - 4
+   * - all
+     - 375
+     - 332
+
+The sign-off of this database (``signoff run signoff/rat_slice_b0.toml -j 3``,
+every check, no ``--record``) was stopped after 50 minutes, once its timing
+groups had ended: lock, grid, placement, size, structure, design, frozen,
+lvs, macros, equiv, routing, crossings, parasitics, corners, slack, rtl,
+power, ir, clocks, constrained, exceptions and sdc passed; electrical failed
+on 4 pins over the slew limit at SS in both modes, all loads of the discard
+feed's net (``b0_cell_108/B1`` at 326.0 ps, ``b0_cell_149/A1`` at 325.7 ps
+against 320 ps); bench, gatesim, mutants, coverage, drc and goals had not
+ended. The sizing session had left 2 pins over. It had sized the feed
+(``b0_feed_2``) to BUFx4 on its wires before, then the setup repair sized
+its loads up, and the net was routed again after the pass.
+
+Commit 1b917c7 sizes the ECO's drivers against the limit less
+``SLEW_MARGIN`` (10%), before the load splits and again after the setup
+repair. ``make slice-b0-size`` alone, on this database, sized ``b0_feed_2``
+from BUFx4 to BUFx10 in four steps and two more saved-tail flops to SDFHx2,
+added no cell, and left no pin over in its session (setup +2.5 ps); the
+database is this run's result, still 332 cells added and none moved.
+
+The sign-off of the final database was run on its timing, frozen and goal
+checks alone (``signoff run signoff/rat_slice_b0.toml -j 4 --only
+timing,frozen,goals``, no ``--record``): frozen, electrical (no pin over the
+slew limit), parasitics, corners, slack, exceptions, clocks, constrained and
+sdc passed; goals failed on ``eco_cells`` (332, its pending row) and could
+not read the die area and aspect, which the checks left out measure. The
+function, layout and deck checks were not run on the final database; the
+sizing pass's end check (``6_2_cones_check``) proves it equal to the netlist
+by ABC.
+
+.. list-table:: B0 slice, final databases
+   :header-rows: 1
+
+   * - figure
+     - run top-16
+     - run b0-10
+   * - setup, SS func
+     - +4.9 ps
+     - +1.4 ps
+   * - setup, TT and FF func
+     - 
+     - +220.2 ps, +298.4 ps
+   * - hold, SS, TT, FF
+     - +10.1 ps at FF
+     - +29.6, +16.9, +10.0 ps
+   * - pins over the slew limit
+     - 0
+     - 0
+   * - cells added, moved
+     - 375, 0
+     - 332, 0
+
+The plan of commit 03b5863 (a new flop's data patched on the new tail
+function) comes to 284 gates on the same netlist and has not been built, so
+its feed, repair and sizing buffers are not known. The cell goal of 300
+stays in ``signoff/pending``.

@@ -30,7 +30,7 @@ from commit c54c011.
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
-| `rat_slice` B0 | yes | SIGNOFF OPEN, 28 checks passed, open on the cell goal alone (375 added against at most 300) | top-16 (`--record`) |
+| `rat_slice` B0 | yes | not signed off: run b0-10 (332 cells added against at most 300) failed electrical on 4 slew pins before its second sizing pass, and the sign-off of the final database was run on its timing, frozen and goal checks alone (`--only timing,frozen,goals`: electrical, slack and frozen pass, setup +1.4 ps at SS, hold +10.0 ps at FF; goals fail on the cell goal and on die figures that the checks left out measure); run top-16's (375 added) read SIGNOFF OPEN on the cell goal alone | b0-10, top-16 (`--record`) |
 | `rat_top` base, current RTL, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
 | `rat_top` base, current RTL, after its timing ECO | no | not run: the ECO's session repaired setup to +15.1 ps and hold to +10.0 ps, but its detailed route stopped twice with DRT-1231 (a pin without access point, on cells it had not touched) after six iterations, and the third attempt had not ended when this was written | top-17 |
 | `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
@@ -54,9 +54,9 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | rename latency, ready scheduler | at most 5 cycles | 4 | 4 | top-11 sign-off (slice), b0-7 |
 | lines and branches covered | 90% each | top 100% and 99.59%, slice 100% and 100% | top 100% and 99.61% | fn-4 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | fn-4, top-16 sign-off (slice) |
-| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 375 added, none moved, goal at most 300 | slice-6, top-16 |
+| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 332 added, none moved, goal at most 300 | slice-6, b0-10 |
 | slice outline | 1.6:1, 54% starting utilization | 104.5 x 65.9 um (6,887 um2), aspect 1.587 | the same (frozen) | slice-6, b0-7 |
-| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +4.9 ps setup (SS), +10.1 ps hold (FF) | top-11, top-13 and top-16 sign-off |
+| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +1.4 ps setup (SS), +10.0 ps hold (FF) | top-11, top-13 and top-16 sign-off, b0-10 (timing checks alone) |
 | slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-7 |
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
@@ -372,6 +372,19 @@ size (369 ps at `b0_cell_177/A2`). With those loads behind buffers (commit
 e699757) the sign-off with `--record` reads SIGNOFF OPEN: 28 checks pass,
 setup +4.9 ps at SS, hold +10.1 ps at FF, 13.64 mW, and 375 cells are added,
 none moved, against the goal of 300, which stays in `signoff/pending`.
+
+Run b0-10 built the B0 slice again from run top-16's netlist with a plan whose
+gates are merged into their loads where one library cell does both, feed
+buffers counted after the sweep and placed by their drivers, new flops sized
+to the scan twins of larger flops, and the sizing pass's buffers beside held
+drivers: 332 cells added (296 gates, 10 flops, 11 feed, 11 repair and 4 sizing
+buffers), none moved. Its sign-off failed on 4 pins over the slew limit on the
+discard feed's net; the sizing pass run again with its drivers sized to 10%
+under the limit (commit 1b917c7) cleared them in its session without a cell,
+and the final database's sign-off, run on its timing, frozen and goal checks
+alone, finds no pin over the limit, setup +1.4 ps at SS and hold +10.0 ps at
+FF. The plan of commit 03b5863 comes to 284 gates and has not been built
+(`runs/slice_b0.rst`).
 
 ## B0 top
 
