@@ -144,12 +144,13 @@ $(TOP_ECO_RESULTS)/6_0_eco.odb: $(TOP_ECO_SOURCE) $(TOP_RESULTS)/6_final.spef
 # the router held 19 GB at a tenth of its first iteration and grew by about 4 GB a minute (run eco-1), so this step
 # needs a slot of its own.
 # An ECO's detailed route can stop with DRT-1231 when a worker's box holds a pin of a net but none of its access points
-# (run top-17: twice in the seventh iteration, on pins of cells that the ECO had not touched). The nets of the pins
-# that the log names then lose their wires in a copy of the attempt's input, and the route runs again from that copy.
-# The route is split in two calls so that a retry repeats only the second: the first ends with iteration
-# TOP_ECO_FIRST_ITERATIONS, counted from 0 as the router does, and saves its database, which is kept while the ECO's
-# database is unchanged. Run top-18's first call to the end of iteration 6 stopped in it as run top-17's routes had.
-TOP_ECO_FIRST_ITERATIONS ?= 5
+# (runs top-17 and top-18: in the seventh iteration, on pins of cells that the ECO had not touched). The nets of the
+# pins that the log names then lose their wires in a copy of the attempt's input, and the route runs again from that
+# copy. Pins that earlier routes of the same ECO named can be listed in TOP_ECO_UNROUTE_PINS, so that the first attempt
+# starts without their nets' wires.
+# A route split in two calls, the second from the first's saved database, stopped in run top-18 with DRT-0206 (a wide
+# clock net's pin not reached after the second call's fourth iteration), so the route is one call.
+TOP_ECO_UNROUTE_PINS ?=
 TOP_ROUTE_FLOW_$(TOP_ECO) = $(TOP_ECO_FLOW)
 TOP_ROUTE_FLOW_$(TOP_B0) = $(TOP_B0_FLOW) NUM_CORES=$(TOP_ECO_CORES)
 TOP_VARIANTS = build/rat_top/results/asap7/rat_top
@@ -159,34 +160,25 @@ TOP_ECO_ROUTES = $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_B0_RESULTS)/6_1_fill.odb
 $(TOP_ECO_ROUTES): $(TOP_VARIANTS)/%/6_1_fill.odb: $(TOP_VARIANTS)/%/6_0_eco.odb
 	dir=$(CURDIR)/$(TOP_VARIANTS)/$*; \
 	logs=build/rat_top/logs/asap7/rat_top/$*; \
-	route() { \
-	  stage=$$1; input=$$2; output=$$3; shift 3; \
-	  for attempt in 1 2 3 4 5 6; do \
-	    $(TOP_ROUTE_FLOW_$*) run ECO_ROUTE_INPUT=$$input RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=6_0_eco_route_$${stage}_$$attempt "$$@"; \
-	    test -f $$output && return 0; \
-	    pins=$$(grep -o 'Pin [^ ]* does not have access point' $$logs/6_0_eco_route_$${stage}_$$attempt.log \
-	      | awk '{print $$2}' | sort -u | tr '\n' ' '); \
-	    test -n "$$pins" || return 1; \
-	    echo "$$pins" > $$dir/6_0_eco_unroute_pins_$${stage}_$$attempt.txt; \
-	    $(TOP_ROUTE_FLOW_$*) run ECO_UNROUTE_INPUT=$$input \
-	      ECO_UNROUTE_PINS_FILE=$$dir/6_0_eco_unroute_pins_$${stage}_$$attempt.txt \
-	      ECO_UNROUTE_OUTPUT=$$dir/6_0_eco_unrouted_$${stage}_$$attempt.odb \
-	      RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute_$${stage}_$$attempt; \
-	    test -f $$dir/6_0_eco_unrouted_$${stage}_$$attempt.odb || return 1; \
-	    input=$$dir/6_0_eco_unrouted_$${stage}_$$attempt.odb; \
-	  done; \
-	  return 1; \
+	rm -f $$dir/6_0_eco_unrouted_*.odb $(CURDIR)/$@; \
+	input=$(CURDIR)/$<; \
+	unroute() { \
+	  $(TOP_ROUTE_FLOW_$*) run ECO_UNROUTE_INPUT=$$input ECO_UNROUTE_PINS_FILE=$$2 \
+	    ECO_UNROUTE_OUTPUT=$$dir/6_0_eco_unrouted_$$1.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute_$$1; \
+	  test -f $$dir/6_0_eco_unrouted_$$1.odb && input=$$dir/6_0_eco_unrouted_$$1.odb; \
 	}; \
-	source=$$(md5sum < $< | cut -d' ' -f1); \
-	if ! test -f $$dir/6_0_eco_route_first.odb || test "$$(cat $$dir/6_0_eco_route_first.source 2>/dev/null)" != "$$source"; then \
-	  rm -f $$dir/6_0_eco_route_first.odb $$dir/6_0_eco_unrouted_*.odb; \
-	  route first $(CURDIR)/$< $$dir/6_0_eco_route_first.odb ECO_ROUTE_END_ITER=$(TOP_ECO_FIRST_ITERATIONS) \
-	    ECO_ROUTE_CHECKPOINT=$$dir/6_0_eco_route_first.odb || exit 1; \
-	  echo "$$source" > $$dir/6_0_eco_route_first.source; \
-	fi; \
-	rm -f $$dir/6_0_eco_unrouted_rest_*.odb $(CURDIR)/$@; \
-	route rest $$dir/6_0_eco_route_first.odb $(CURDIR)/$@
+	if test -n "$(TOP_ECO_UNROUTE_PINS)"; then unroute 0 $(CURDIR)/$(TOP_ECO_UNROUTE_PINS) || exit 1; fi; \
+	for attempt in 1 2 3 4; do \
+	  $(TOP_ROUTE_FLOW_$*) run ECO_ROUTE_INPUT=$$input RUN_SCRIPT=$(CURDIR)/flow/rat_top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; \
+	  test -f $@ && break; \
+	  pins=$$(grep -o 'Pin [^ ]* does not have access point' $$logs/6_0_eco_route_$$attempt.log \
+	    | awk '{print $$2}' | sort -u | tr '\n' ' '); \
+	  test -n "$$pins" || break; \
+	  echo "$$pins" > $$dir/6_0_eco_unroute_pins_$$attempt.txt; \
+	  unroute $$attempt $$dir/6_0_eco_unroute_pins_$$attempt.txt || break; \
+	done
 	test -f $@
 
 top-eco: $(TOP_ECO_RESULTS)/6_1_fill.odb

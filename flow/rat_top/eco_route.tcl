@@ -38,23 +38,10 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   puts "eco nets unrouted to route again from their guides: $unrouted"
 }
 
-# The route runs in two calls, each from a database of its own: the first stops after iteration ECO_ROUTE_END_ITER and
-# saves its result, so that a retry after DRT-1231 in the second starts from there. A second call routes no net that
-# has wires in its first three iterations and then rips up around the markers left.
-set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) \
-                           : $::env(DETAILED_ROUTE_END_ITERATION)}]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $end_iteration -verbose 1
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   error "the design has unrouted nets"
-}
-
-if {[info exists ::env(ECO_ROUTE_CHECKPOINT)]} {
-  set after [wires]
-  puts "eco route saved after iteration $end_iteration: [expr {[dict size $after] - [dict size $before]}] nets\
-    routed that had no wires"
-  write_db $::env(ECO_ROUTE_CHECKPOINT)
-  exit
 }
 
 # the minimum-area patches that stick out of wide clock wires, as after the top's own route

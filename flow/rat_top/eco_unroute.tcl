@@ -12,9 +12,12 @@ close $stream
 # split, not the text as a list: a list would drop the backslashes of escaped brackets such as \[23\], which the
 # database's names keep as the router prints them
 set pins {}
-foreach word [split $text " \t\n"] {
-  if {$word ne ""} {
-    lappend pins $word
+foreach line [split $text "\n"] {
+  if {[string match "#*" [string trim $line]]} continue
+  foreach word [split $line " \t"] {
+    if {$word ne ""} {
+      lappend pins $word
+    }
   }
 }
 if {[llength $pins] == 0} {
