@@ -461,6 +461,17 @@ figure is the fast corner's.
      - 332 added
      - not read
      - `slice-b0`_
+   * - b0-11
+     - rat_slice B0, run b0-10's flow with a new flop's data patched on the new tail function, commit 485dfa0
+     - routed, final, signed off (see record)
+     - +4.5 (sign-off, SS func)
+     - 0
+     - +10.0
+     - not reported
+     - 0 (route of the sizing pass)
+     - 319 added
+     - not read
+     - `slice-b0`_
    * - top-b0-1
      - rat_top B0, functional ECO on run top-10's routed top
      - database before detailed route; not routed

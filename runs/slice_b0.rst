@@ -634,7 +634,7 @@ Run b0-10
 
 Run b0-10 is run top-16's B0 slice built again from the same B0 netlist and
 timing ECO database (``make slice-b0-eco``, four threads) with commits
-212b015 and 791bc65, to find where its 375 cells came from and cut them.
+1423466 and d7d0349, to find where its 375 cells came from and cut them.
 
 The plan's gates come from the netlist one for one, and synthesis mapped
 them for delay. Where a planned gate's loads are all planned gates and one
@@ -712,7 +712,7 @@ ended. The sizing session had left 2 pins over. It had sized the feed
 (``b0_feed_2``) to BUFx4 on its wires before, then the setup repair sized
 its loads up, and the net was routed again after the pass.
 
-Commit 1b917c7 sizes the ECO's drivers against the limit less
+Commit 485dfa0 sizes the ECO's drivers against the limit less
 ``SLEW_MARGIN`` (10%), before the load splits and again after the setup
 repair. ``make slice-b0-size`` alone, on this database, sized ``b0_feed_2``
 from BUFx4 to BUFx10 in four steps and two more saved-tail flops to SDFHx2,
@@ -751,7 +751,57 @@ by ABC.
      - 375, 0
      - 332, 0
 
-The plan of commit 03b5863 (a new flop's data patched on the new tail
+The plan of commit a5a5d96 (a new flop's data patched on the new tail
 function) comes to 284 gates on the same netlist and has not been built, so
 its feed, repair and sizing buffers are not known. The cell goal of 300
 stays in ``signoff/pending``.
+
+Run b0-11
+---------
+
+Run b0-11 is the B0 slice built again from the same netlist and timing ECO
+database at commit 485dfa0 (``make slice-b0-eco``, four threads), with the
+plan of commit a5a5d96, where a new flop's data is patched on the new tail
+function. It is the first B0 slice that the committed flow builds as it
+stands, so it is this revision's result. From its logs::
+
+    planned gates merged into one cell with their only load: 296 before, 284 after
+    new flops: 10, new cells: 284, new nets: 294, cut at existing nets: 73, shared within the plan: 1, endpoints rewired: 82
+    eco: 10 feed buffers
+    eco: cells added 315, moved 0, resized 0, removed 127
+    eco size: slew drivers sized up: 5
+    eco size: load splits: 4
+    eco size: base cells sized in place: 1, sizes taken back for want of room: 1
+    eco size: after sizing in place on base paths   worst slack max 4.8, 2 slew violations
+    eco_cones: ABC proves every endpoint of the database equal to the netlist's
+
+A comparison of the final database with the timing ECO's reads 319 cells
+added (284 gates, 10 flops, 10 feed buffers, 11 repair buffers of the first
+pass and 4 buffers of the sizing pass) and none moved; one base cell
+(``_23709_``, OR5x1 to OR5x2) is sized in place. The two slew pins of the
+sizing session are estimates: the sign-off's electrical check, on the
+extracted database, finds no pin over the limit.
+
+.. list-table:: B0 slice, final databases
+   :header-rows: 1
+
+   * - figure
+     - run b0-10
+     - run b0-11
+   * - setup, SS, TT, FF func
+     - +1.4, +220.2, +298.4 ps
+     - +4.5, +220.8, +298.7 ps
+   * - hold, SS, TT, FF
+     - +29.6, +16.9, +10.0 ps
+     - +30.4, +16.9, +10.0 ps
+   * - pins over the slew limit
+     - 0
+     - 0
+   * - cells added, moved
+     - 332, 0
+     - 319, 0
+
+The cell goal of 300 is not met, and stays in ``signoff/pending``. The
+planned gates and flops alone come to 294, so 300 would need a smaller
+change to the queue's cones, not fewer buffers.
+

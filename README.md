@@ -31,8 +31,8 @@ from commit c54c011.
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | not signed off: run b0-10 (332 cells added against at most 300) failed electrical on 4 slew pins before its second sizing pass, and the sign-off of the final database was run on its timing, frozen and goal checks alone (`--only timing,frozen,goals`: electrical, slack and frozen pass, setup +1.4 ps at SS, hold +10.0 ps at FF; goals fail on the cell goal and on die figures that the checks left out measure); run top-16's (375 added) read SIGNOFF OPEN on the cell goal alone | b0-10, top-16 (`--record`) |
-| `rat_top` base, current RTL, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
-| `rat_top` base, current RTL, after its timing ECO | no | not run: the ECO's session repaired setup to +15.1 ps and hold to +10.0 ps, but its detailed route stopped twice with DRT-1231 (a pin without access point, on cells it had not touched) after six iterations, and the third attempt had not ended when this was written | top-17 |
+| `rat_top` base, RTL of commit 33d8459, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
+| `rat_top` base, current RTL, after the retire unit's functional ECO and the timing ECO | no | not judged: the ECO sessions repaired setup to +15.1 ps and hold to +10.0 ps with no slew or load pin over; its detailed route, one call started without the nets of the two pins that earlier routes stopped on, had not ended when this was written | top-18 |
 | `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
 | `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
 
@@ -54,9 +54,9 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | rename latency, ready scheduler | at most 5 cycles | 4 | 4 | top-11 sign-off (slice), b0-7 |
 | lines and branches covered | 90% each | top 100% and 99.59%, slice 100% and 100% | top 100% and 99.61% | fn-4 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | fn-4, top-16 sign-off (slice) |
-| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 332 added, none moved, goal at most 300 | slice-6, b0-10 |
+| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 319 added, none moved, goal at most 300 | slice-6, b0-11 |
 | slice outline | 1.6:1, 54% starting utilization | 104.5 x 65.9 um (6,887 um2), aspect 1.587 | the same (frozen) | slice-6, b0-7 |
-| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +1.4 ps setup (SS), +10.0 ps hold (FF) | top-11, top-13 and top-16 sign-off, b0-10 (timing checks alone) |
+| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +4.5 ps setup (SS), +10.0 ps hold (FF) | top-11, top-13 and top-16 sign-off, b0-11 sign-off |
 | slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-7 |
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
@@ -66,10 +66,10 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 450 | slice 496 to 506, top 98 to 450 | top-11 scan shift check, b0-7, top-b0-2 |
 | flat insertion delay, skew | 600 ps, 100 ps | 504.4 to 639.6 ps, skew 135.2 ps at SS; 328.9 to 454.8 ps, skew 125.9 ps at FF (RTL before commit 8e2f82c; not run on the current RTL's top; its sign-off clocks check reads a mean arrival of 461.3 ps and a skew of 60.9 ps at SS as routed) | not built | top-11 flat clock check, top-17 |
 | flat setup and hold | 0 | -32.4 ps setup (SS func, 41 endpoints), -12.8 ps hold (FF, 9 endpoints), RTL before commit 8e2f82c; not run on the current RTL's top | not built | top-11 flat timing check |
-| top setup and hold, every corner and mode | 0 | current RTL as routed: -10.4 ps setup (SS func, 3 endpoints), -12.6 ps hold (FF, 49 endpoints); after the timing ECO: not judged (its session read +15.1 ps setup and +10.0 ps hold before its route) | not built | top-17 |
+| top setup and hold, every corner and mode | 0 | RTL of commit 33d8459 as routed: -10.4 ps setup (SS func, 3 endpoints), -12.6 ps hold (FF, 49 endpoints); after the timing ECO: not judged (its session read +15.1 ps setup and +10.0 ps hold before its route) | not built | top-17 |
 | top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
-| top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on the current RTL's routed top, figure not read | not built | top-11 sign-off, top-17 |
-| top DRC, LVS and routing | clean | current RTL as routed: LVS passes; routing finds no open or short, and fails only on 2 spacing and 3 rect-only markers of the three clock nets that the timing ECO unroutes; DRC not run; RTL before commit 8e2f82c: routing failed on 1 M6 short and 10 width errors of the wide clock trunk | not built | top-11 sign-off, top-17 |
+| top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on run top-17's routed top (RTL of commit 33d8459), figure not read | not built | top-11 sign-off, top-17 |
+| top DRC, LVS and routing | clean | RTL of commit 33d8459 as routed: LVS passes; routing finds no open or short, and fails only on 2 spacing and 3 rect-only markers of the three clock nets that the timing ECO unroutes; DRC not run; RTL before commit 8e2f82c: routing failed on 1 M6 short and 10 width errors of the wide clock trunk | not built | top-11 sign-off, top-17 |
 
 ## Building and testing
 
@@ -230,6 +230,17 @@ and each retry is a whole route again, so the top after its ECO has no final
 database yet and neither top is signed off with the current RTL. The B0 top,
 which starts from that database, was not built.
 
+Run top-18 took the retire unit's mend of commit 7016c0e into run top-17's
+routed top as a functional ECO (`make top-fix`: 31 new gates, 24 removed, no
+new flop, proved equal to the netlist by ABC), and ran the timing ECO on that
+database, which now also sizes drivers over the load limit and buffers loads
+over the slew limit behind gates without a larger size: its session ends at
+setup +15.1 ps and hold +10.0 ps with no slew or load pin over. A route in two
+calls, the second from the first's saved database, stopped in the second with
+DRT-0206 on a wide clock net, so the route is one call again, started without
+the nets of the two pins that earlier routes stopped on with DRT-1231; it
+passed the iteration where they had stopped (`runs/top_route.rst`).
+
 `rat_top` was last built to the end in run top-11, from run top-10's saved
 placement with the test nets named apart from their buffers
 (`runs/top_route.rst`). The naming fix let every check of the sign-off command
@@ -380,11 +391,13 @@ to the scan twins of larger flops, and the sizing pass's buffers beside held
 drivers: 332 cells added (296 gates, 10 flops, 11 feed, 11 repair and 4 sizing
 buffers), none moved. Its sign-off failed on 4 pins over the slew limit on the
 discard feed's net; the sizing pass run again with its drivers sized to 10%
-under the limit (commit 1b917c7) cleared them in its session without a cell,
+under the limit (commit 485dfa0) cleared them in its session without a cell,
 and the final database's sign-off, run on its timing, frozen and goal checks
 alone, finds no pin over the limit, setup +1.4 ps at SS and hold +10.0 ps at
-FF. The plan of commit 03b5863 comes to 284 gates and has not been built
-(`runs/slice_b0.rst`).
+FF. Run b0-11 built it at commit 485dfa0, whose plan patches a new flop's
+data on the new tail function, and is the revision's current slice: 319 cells
+added (284 gates, 10 flops, 10 feed, 11 repair and 4 sizing buffers), none
+moved, still over the goal (`runs/slice_b0.rst`).
 
 ## B0 top
 
