@@ -463,7 +463,7 @@ figure is the fast corner's.
      - `slice-b0`_
    * - b0-11
      - rat_slice B0, run b0-10's flow with a new flop's data patched on the new tail function, commit 485dfa0
-     - routed, final, signed off (see record)
+     - routed, final, SIGNOFF OPEN on the cell goal alone
      - +4.5 (sign-off, SS func)
      - 0
      - +10.0

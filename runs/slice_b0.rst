@@ -801,6 +801,15 @@ extracted database, finds no pin over the limit.
      - 332, 0
      - 319, 0
 
+Its sign-off (``signoff run signoff/rat_slice_b0.toml -j 4 --record``, 75
+minutes beside the top's ECO route) reads SIGNOFF OPEN: 28 checks pass,
+among them bench, coverage, mutants, gatesim, equiv, frozen, routing, drc,
+lvs and power (13.63 mW), and goals is open on ``eco_cells`` alone::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail eco_cells: 319 (at most 300)
+    SIGNOFF OPEN rat_slice_b0 (not signed off): 28 passed; open: goals
+
 The cell goal of 300 is not met, and stays in ``signoff/pending``. The
 planned gates and flops alone come to 294, so 300 would need a smaller
 change to the queue's cones, not fewer buffers.
