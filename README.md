@@ -39,8 +39,9 @@ from commit c54c011.
 Run top-11 was not one clean `make signoff`. It rebuilt the top from run
 top-10's saved placement in the same clone, and its last steps were run by
 their own targets after `make signoff` was stopped (`runs/top_route.rst`).
-The hand-off views of the tops were not written from the current RTL; those of
-both slices were (`make handoff-slice`, run top-17). Every open item stands in
+The hand-off views of the tops were not written from the current RTL. Those of
+the base slice were written in run top-17 (`make handoff-slice`), and those of
+the B0 slice for run b0-11's database (`make handoff-slice-b0`). Every open item stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
