@@ -32,7 +32,7 @@ from commit c54c011.
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF OPEN, 28 checks passed, open on the cell goal alone (319 added against at most 300); setup +4.5 ps at SS, hold +10.0 ps at FF, 13.63 mW | b0-11 (`--record`) |
 | `rat_top` base, RTL of commit 33d8459, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
-| `rat_top` base, current RTL, after the retire unit's functional ECO and the timing ECO | no | not judged: the ECO sessions repaired setup to +15.1 ps and hold to +10.0 ps with no slew or load pin over; its detailed route, one call started without the nets of the two pins that earlier routes stopped on, passed the seventh iteration where earlier routes stopped, was stopped by the kernel for lack of memory in its tenth with a CI run beside it, and its second start had not ended when this was written | top-18 |
+| `rat_top` base, current RTL, after the retire unit's functional ECO and the timing ECO | no | not judged: the ECO sessions repaired setup to +15.1 ps and hold to +10.0 ps with no slew or load pin over; its detailed route, one call started without the nets of the two pins that earlier routes stopped on, passed the seventh iteration where earlier routes stopped and was stopped by the kernel for lack of memory in its tenth, with a CI run beside it; its second start could not end within the session | top-18 |
 | `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
 | `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
 
@@ -241,7 +241,9 @@ calls, the second from the first's saved database, stopped in the second with
 DRT-0206 on a wide clock net, so the route is one call again, started without
 the nets of the two pins that earlier routes stopped on with DRT-1231; it
 passed the iteration where they had stopped, and was stopped by the kernel for
-lack of memory in its tenth, with a CI run beside it (`runs/top_route.rst`).
+lack of memory in its tenth, with a CI run beside it. Its second start could
+not end within the session, so the top after its ECO still has no final
+database (`runs/top_route.rst`).
 
 `rat_top` was last built to the end in run top-11, from run top-10's saved
 placement with the test nets named apart from their buffers
