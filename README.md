@@ -86,7 +86,7 @@ and coverage steps are the longest of them.
 
 | target | what it does |
 |---|---|
-| `make ci` | the checks above, 19 min 38 s in a clean clone at commit e699757 at low priority beside the B0 slice's ECO on four threads, and 28 min 52 s at commit 63a7970 at low priority beside the top's detailed route on eight threads, set by the B0 bench and coverage steps beside the B0 mutant run |
+| `make ci` | the checks above, 19 min 38 s in a clean clone at commit e699757 at low priority beside the B0 slice's ECO on four threads, 28 min 52 s at commit 63a7970 at low priority beside the top's detailed route on eight threads, and 24 min 22 s at commit 36b6c67 with nothing beside it, set by the B0 bench and coverage steps beside the B0 mutant run |
 | `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the B0 slice's ECO and views, the B0 top's ECO, `signoff run --record` on the base slice, the B0 slice, the top and the B0 top, and the project's own checks; resumes from the last saved stage |
 | `make bench` | function checks of both levels, in the base revision and in B0 |
 | `make b0-sources` | the B0 revision's RTL and bench in `build/b0`, from the patches in `eco/` |
