@@ -53,6 +53,10 @@ SLICE_B0_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_B0) SLICE_RTL=$(SLICE_B0_RTL)
 # again (runs b0-4 to b0-7), which lengthened unchanged base paths
 SLICE_B0_ROUTE_ALL ?= 0
 
+# a planned gate may take over a swept gate of its own master this close (um) to where the placer put it: 5 um
+# gave 6 of the 127 swept gates to run b0-11's plan, 20 um gave 29 and 30 um 56
+SLICE_B0_REUSE_DISTANCE ?= 20
+
 .PHONY: slice-b0 slice-b0-synth slice-b0-eco slice-b0-size slice-b0-views
 
 slice-b0: slice-b0-synth slice-b0-eco slice-b0-views
@@ -69,7 +73,8 @@ slice-b0-eco: $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.spef
 	$(SLICE_B0_FLOW) run ECO_HOLD="scan_en=0 test_mode=0" ECO_SKIP_OUTPUTS="scan_out*" \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_cones.py RUN_LOG_NAME_STEM=6_0_cones
 	$(SLICE_B0_FLOW) run ECO_SDC=$(CURDIR)/flow/rat_slice/func.sdc ECO_CHAINS=$(CURDIR)/$(SLICE_REPORTS)/scan_chains.txt \
-	  ECO_ROUTE_ALL=$(SLICE_B0_ROUTE_ALL) RUN_SCRIPT=$(CURDIR)/flow/common/eco_netlist.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_ROUTE_ALL=$(SLICE_B0_ROUTE_ALL) ECO_REUSE_DISTANCE=$(SLICE_B0_REUSE_DISTANCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_netlist.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(SLICE_B0_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_netlist_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/5_route.sdc
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/6_1_fill.sdc

@@ -158,6 +158,7 @@ puts "eco: [dict size $new_nets] nets, [llength $new_cells] cells of which [llen
 # dead gates: drivers of nets that lost their last load, back through their inputs
 set removed {}
 set removed_names {}
+set swept {}
 set empty_nets {}
 set candidates [lmap net $rewired {expr {$net eq "NULL" ? [continue] : [$net getName]}}]
 while {[llength $candidates] > 0} {
@@ -188,6 +189,7 @@ while {[llength $candidates] > 0} {
     }
     lappend removed "[$inst getName] ([$master getName])"
     lappend removed_names [$inst getName]
+    lappend swept [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
     lappend candidates {*}$inputs
   }
@@ -352,6 +354,50 @@ foreach feed $feeds {
   }
   $feed setPlacementStatus PLACED
 }
+
+# swept gates reused in place
+# A planned gate takes the name, origin and orientation of a swept gate of its own master within ECO_REUSE_DISTANCE
+# (um) of where the placer put it, nearest pairs first. The base cell then stays where it was and only its wiring
+# changes, so it is neither added nor moved.
+set reused [dict create]
+set reuse_distance [expr {round($::env(ECO_REUSE_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set pairs {}
+foreach inst $new_cells {
+  if {![string match b0_cell_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach entry $swept {
+    lassign $entry name master location
+    if {$master ne [[$inst getMaster] getName]} continue
+    set gap [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$gap <= $reuse_distance} {
+      lappend pairs [list $gap $inst $entry]
+    }
+  }
+}
+set taken [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair gap inst entry
+  lassign $entry name master location orient
+  if {[dict exists $reused $inst] || [dict exists $taken $name]} continue
+  dict set taken $name 1
+  dict set reused $inst $name
+  puts "eco: [$inst getName] reuses $name ($master) [format %.2f [expr {double($gap) / [$block getDbUnitsPerMicron]}]] um away"
+  $inst rename $name
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+puts "eco: swept gates reused in place: [dict size $reused] of [llength $swept]"
+set reused_names [dict create]
+dict for {inst name} $reused {
+  dict set reused_names $name 1
+}
+set reused_file [open $::env(RESULTS_DIR)/eco_reused.txt w]
+foreach name [lsort [dict keys $reused_names]] {
+  puts $reused_file $name
+}
+close $reused_file
+
 set flop_insts [lmap entry $new_flops {lindex $entry 0}]
 set locked {}
 foreach inst [$block getInsts] {
@@ -362,7 +408,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $new_cells {
-  if {$inst ni $flop_insts && $inst ni $feeds} {
+  if {$inst ni $flop_insts && $inst ni $feeds && ![dict exists $reused $inst]} {
     $inst setPlacementStatus NONE
   }
 }
@@ -377,9 +423,9 @@ foreach inst $locked {
 # wire-load estimates, had 365 pins over the slew limit and -352 ps of setup at sign-off, behind start cells that had
 # gained up to 34 loads
 proc repair_new_logic {parasitics} {
-  global block cells_before nets_before new_cells repair_index
+  global block cells_before nets_before new_cells repair_index reused_names
   foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} {
+    if {[dict exists $cells_before [$inst getName]] && ![dict exists $reused_names [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
@@ -388,7 +434,8 @@ proc repair_new_logic {parasitics} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set touches_start [dict exists $nets_before [$net getName]]
     foreach term [$net getITerms] {
-      if {[dict exists $cells_before [[$term getInst] getName]]} {
+      set name [[$term getInst] getName]
+      if {[dict exists $cells_before $name] && ![dict exists $reused_names $name]} {
         set touches_start 1
       }
     }
@@ -422,11 +469,14 @@ proc repair_new_logic {parasitics} {
 }
 
 # legalization of the new cells, every other cell locked
+# a reused gate that the repair resized is legalized with the new cells
 proc legalize_new_cells {} {
-  global block cells_before
+  global block cells_before reused_names
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && (![dict exists $reused_names $name] || [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -519,7 +569,7 @@ foreach inst [$block getInsts] {
     lappend resized "$name ($master to [[$inst getMaster] getName])"
   }
 }
-puts "eco: cells added [llength $added], moved [llength $moved], resized [llength $resized], removed [llength $removed]"
+puts "eco: cells added [llength $added], moved [llength $moved], resized [llength $resized], removed [llength $removed], reused in place [dict size $reused_names]"
 foreach name $added {
   puts "  added $name"
 }
@@ -574,7 +624,7 @@ dict for {chain flops} $chains {
 close $report
 
 # names that the sign-off's frozen check lets differ from the start: the new flops, which join a clock leaf, and the
-# swept gates
+# swept gates, reused in place or not
 # a bracket or backslash would read as a pattern, so each run of them is written as *
 set except {}
 foreach entry $new_flops {

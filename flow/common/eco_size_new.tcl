@@ -35,20 +35,27 @@ report_size "before"
 # fill leaves first, since a held cell can't be removed
 remove_fillers
 
-# the B0 ECO's own cells (b0_cell_*, b0_feed_*, b0_repair_* and the new flops of the plan) may change; every other
-# cell is held
-set flop_names [dict create]
+# the B0 ECO's own cells (b0_cell_*, b0_feed_*, b0_repair_*, the new flops of the plan and the swept gates that the
+# plan reused in place) may change; every other cell is held
+set eco_names [dict create]
+set reused_file [open $::env(RESULTS_DIR)/eco_reused.txt]
+foreach name [split [string trim [read $reused_file]] \n] {
+  if {$name ne ""} {
+    dict set eco_names $name 1
+  }
+}
+close $reused_file
 set plan [open $::env(ECO_PLAN)]
 while {[gets $plan line] >= 0} {
   set fields [split $line \t]
   if {[lindex $fields 0] eq "flop"} {
-    dict set flop_names [lindex $fields 1] 1
-    dict set flop_names [string map {\\ {}} [lindex $fields 1]] 1
+    dict set eco_names [lindex $fields 1] 1
+    dict set eco_names [string map {\\ {}} [lindex $fields 1]] 1
   }
 }
 close $plan
 proc eco_cell {name} {
-  expr {[string match b0_* $name] || [dict exists $::flop_names $name]}
+  expr {[string match b0_* $name] || [dict exists $::eco_names $name]}
 }
 
 set block [ord::get_db_block]
@@ -299,7 +306,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
   foreach pin [[$path_end path] pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set name [$inst getName]
-    if {[string match b0_* $name] || [dict exists $base_free $name] || [[$inst getMaster] isBlock] || \
+    if {[eco_cell $name] || [dict exists $base_free $name] || [[$inst getMaster] isBlock] || \
         [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
       continue
     }
