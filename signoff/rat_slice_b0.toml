@@ -22,7 +22,7 @@ start = "build/rat_slice/results/asap7/rat_slice/eco/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 # the except list comes from the ECO step, which writes the names of the flops it adds to a clock leaf and of the
 # gates it sweeps, as it finds them, into frozen.toml beside the database
-reason = "the flops are B0's new registers, added as sinks of an existing clock leaf; every other name is a gate of the base revision's cones of the changed registers and queue macro pins that lost its last load when the ECO rewired those endpoints, and was removed, or was kept in place with its master and wired as a gate of the new cones"
+reason = "the flops are B0's new registers, added as sinks of an existing clock leaf; every other name is a gate of the base revision's cones of the changed registers and queue macro pins that lost its last load when the ECO rewired those endpoints, and was removed"
 
 [[goal]]
 figure = "eco_cells"

@@ -624,13 +624,17 @@ dict for {chain flops} $chains {
 close $report
 
 # names that the sign-off's frozen check lets differ from the start: the new flops, which join a clock leaf, and the
-# swept gates, reused in place or not
+# swept gates; a reused gate keeps its place and master, and the check fails a listed name that does not change
 # a bracket or backslash would read as a pattern, so each run of them is written as *
 set except {}
 foreach entry $new_flops {
   lappend except [[lindex $entry 0] getName]
 }
-lappend except {*}$removed_names
+foreach name $removed_names {
+  if {![dict exists $reused_names $name]} {
+    lappend except $name
+  }
+}
 set frozen [open $::env(RESULTS_DIR)/frozen.toml w]
 puts $frozen "# written by eco_netlist.tcl from the B0 ECO on [file tail $::env(ECO_SOURCE)]/6_final.odb"
 puts $frozen {[frozen]}
