@@ -1092,9 +1092,11 @@ Size
 
 The change adds 10 flops to the slice (the saved tail and the reload flag)
 and gates on the queue macro's enable and address, the staging register's
-inputs and the drain's stop. The ECO on the routed slice adds 319 cells and
-moves none (run b0-11): 284 gates and 10 flops of the changed cones, 10 feed
-buffers and 15 repair buffers. The top loses its eight drain flags. At most 300 cells may be added
+inputs and the drain's stop. The ECO on the routed slice adds 292 cells and
+moves none (run b0-12): 255 gates and 10 flops of the changed cones, 10 feed
+buffers and 17 repair buffers. Another 29 gates of the changed cones are
+swept gates of the base slice, kept in place with their masters and wired
+again. The top loses its eight drain flags. At most 300 cells may be added
 or moved in the slice master. Floorplan, clock tree and other placement stay frozen, and new
 flops join existing clock leaves and scan chains. The ECO is a script on the
 routed database, proved equivalent to the changed RTL and signed off again.

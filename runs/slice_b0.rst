@@ -814,3 +814,113 @@ The cell goal of 300 is not met, and stays in ``signoff/pending``. The
 planned gates and flops alone come to 294, so 300 would need a smaller
 change to the queue's cones, not fewer buffers.
 
+
+Run b0-12
+---------
+
+Run b0-12 is the B0 slice built again from run b0-11's netlist and timing
+ECO database (``make slice-b0-eco SLICE_CORES=3``) at commit 8df2b99, with
+run b0-11's plan of 284 gates unchanged. Its 292 added cells meet the goal
+of at most 300.
+
+Cause
+~~~~~
+
+The plan's gates and flops come to 294 of run b0-11's 319 cells, so fewer
+buffers alone could not meet the goal. The plan itself was not made
+smaller. Its new logic (164 inputs, 86 outputs) was mapped again by ABC
+against every allowed ASAP7 cell at unit cost, with the real area as a
+tie-break. ``amap`` after ``dch`` gave 290 to 299 cells, ``map -a`` 307 to
+317 and ``&nf`` 315 to 341, against 284 after the plan's own merging. None
+was taken. The sweep removes 127 gates of the old cones, and 114 of the
+planned gates have a swept gate of the same master.
+
+Fix
+~~~
+
+A planned gate that the placer puts within ``SLICE_B0_REUSE_DISTANCE``
+(20 um) of a swept gate of its own master takes that gate's name, origin
+and orientation, nearest pairs first. The base cell then stays where it was
+with its master, and only its wiring changes, so it is neither added nor
+moved. The reused gates are fixed while the other new cells are placed
+again around them. The first pass's repair may size a reused gate and
+buffer its nets, and the sizing pass treats it as a cell of the ECO
+(``eco_reused.txt`` beside the database). A matching distance of 5 um
+found 6 pairs on this plan, 20 um 29 and 30 um 56. The 29 reused gates
+(8 AO21x1, 4 INVx1, 3 NOR2x1 and 14 of eleven other masters) lie 0.4 to
+20.0 um from where the placer had put them, 8.9 um at the median. From the
+logs::
+
+    new flops: 10, new cells: 284, new nets: 294, cut at existing nets: 73, shared within the plan: 1, endpoints rewired: 82
+    eco: 10 feed buffers
+    eco: swept gates reused in place: 29 of 127
+    [INFO RSZ-0038] Inserted 12 buffers in 6 nets.
+    eco: cells added 287, moved 0, resized 0, removed 127, reused in place 29
+    eco: 962 nets with other wires than at the start, 464 of them outside the changed nets
+    eco size: slew drivers sized up: 15
+    eco size: load splits: 5
+    eco size: held cells on base paths under 5 ps let go for sizing in place: 0
+    eco size: after sizing in place on base paths   worst slack max 5.0, 4 slew violations
+    eco_cones: ABC proves every endpoint of the database equal to the netlist's
+
+The sweep's list for the frozen check first kept the reused names, and the
+sign-off failed frozen on them (``29 frozen.except names that match no
+change``), since a reused gate keeps its place and master. Commit a847b7c
+leaves them out. The list of this database was cut by the same rule to 108
+names (10 flops and 98 removed gates).
+
+Results
+~~~~~~~
+
+A comparison of the final database with the timing ECO's reads 292 cells
+added and none moved or resized: 255 gates and 10 flops of the changed
+cones, 10 feed buffers, 12 repair buffers of the first pass and 5 buffers
+of the sizing pass. The other 29 gates of the plan are the reused base
+cells.
+
+.. list-table:: B0 slice, final databases
+   :header-rows: 1
+
+   * - figure
+     - run b0-11
+     - run b0-12
+   * - setup, SS, TT, FF func
+     - +4.5, +220.8, +298.7 ps
+     - +3.8, +222.2, +299.5 ps
+   * - hold, SS, TT, FF
+     - +30.4, +16.9, +10.0 ps
+     - +28.9, +16.9, +10.0 ps
+   * - pins over the slew limit
+     - 0
+     - 0
+   * - base cells sized in place
+     - 1 (``_23709_``)
+     - none
+   * - swept gates reused in place
+     - none
+     - 29
+   * - cells added, moved
+     - 319, 0
+     - 292, 0
+
+The sign-off (``signoff run signoff/rat_slice_b0.toml -j 3 --record``,
+started on the first frozen list) had passed 23 checks when this record was
+written, among them equiv, rtl, lvs, routing, electrical, slack, power and
+ir. Frozen failed on the 29 reused names alone, and its placement item
+found no other change than the 98 removed gates. Bench, gatesim, drc,
+mutants and goals had not ended. The worst setup path at SS
+(``u_ret_map.slot_valid[2]`` to ``fr_tag[77]``) runs through base cells
+alone. It reads 0.7 ps less than in run b0-11, where the sizing session had
+sized ``_23709_`` on it in place. This session read +5.0 ps, at the margin,
+so it let no base cell go.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four slew pins of the sizing session are estimates on nets whose loads
+the pass moved behind new buffers, and the sign-off's electrical check finds
+no pin over the limit. The frozen check has not been run on the cut list,
+and no whole sign-off has run on it, so the B0 slice is not signed off. The matching distance was not swept for
+timing, and the ABC mappings were counted on the plan step alone and never
+built. The detailed routes peaked at 9.5 GB (9.7 GB in run b0-11). The B0
+top has not been built with this slice's views.

@@ -30,7 +30,7 @@ from commit c54c011.
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
-| `rat_slice` B0 | yes | SIGNOFF OPEN, 28 checks passed, open on the cell goal alone (319 added against at most 300); setup +4.5 ps at SS, hold +10.0 ps at FF, 13.63 mW | b0-11 (`--record`) |
+| `rat_slice` B0 | yes | run b0-12: 292 cells added, none moved (goal at most 300); its sign-off failed frozen on a list that named 29 reused gates, and the run with the cut list is still to come; setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`, not ended) |
 | `rat_top` base, RTL of commit 33d8459, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
 | `rat_top` base, current RTL, after the retire unit's functional ECO and the timing ECO | no | not judged: the ECO sessions repaired setup to +15.1 ps and hold to +10.0 ps with no slew or load pin over; its detailed route, one call started without the nets of the two pins that earlier routes stopped on, passed the seventh iteration where earlier routes stopped and was stopped by the kernel for lack of memory in its tenth, with a CI run beside it; its second start could not end within the session | top-18 |
 | `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
@@ -55,9 +55,9 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | rename latency, ready scheduler | at most 5 cycles | 4 | 4 | top-11 sign-off (slice), b0-7 |
 | lines and branches covered | 90% each | top 100% and 99.59%, slice 100% and 100% | top 100% and 99.61% | fn-4 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | fn-4, top-16 sign-off (slice) |
-| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 319 added, none moved, goal at most 300 | slice-6, b0-11 |
+| slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 292 added, none moved, goal at most 300 | slice-6, b0-12 |
 | slice outline | 1.6:1, 54% starting utilization | 104.5 x 65.9 um (6,887 um2), aspect 1.587 | the same (frozen) | slice-6, b0-7 |
-| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +4.5 ps setup (SS), +10.0 ps hold (FF) | top-11, top-13 and top-16 sign-off, b0-11 sign-off |
+| slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +3.8 ps setup (SS), +10.0 ps hold (FF) | top-11, top-13 and top-16 sign-off, b0-12 sign-off (timing checks) |
 | slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-11 sign-off |
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
@@ -402,7 +402,11 @@ FF. Run b0-11 built it at commit 485dfa0, whose plan patches a new flop's
 data on the new tail function, and is the revision's current slice: 319 cells
 added (284 gates, 10 flops, 10 feed, 11 repair and 4 sizing buffers), none
 moved, still over the goal. Its sign-off with `--record` reads SIGNOFF OPEN:
-28 checks pass and the cell goal alone is open (`runs/slice_b0.rst`).
+28 checks pass and the cell goal alone is open (`runs/slice_b0.rst`). Run b0-12 builds the same plan with 29 planned gates
+placed as swept base gates of their own master, kept where they stood
+(commit 8df2b99): 292 cells added (255 gates, 10 flops, 10 feed, 12 repair
+and 5 sizing buffers), none moved. Its frozen list named the reused gates,
+which the frozen check fails, and commit a847b7c leaves them out.
 
 ## B0 top
 
