@@ -38,10 +38,44 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   puts "eco nets unrouted to route again from their guides: $unrouted"
 }
 
+# Clock nets with wires are fixed for the router. Run top-18's route, with the clock nets free, cut the trunk of 21
+# wide clock nets: clock_root_net lost its M4 run from 158.3 to 210.9 um and ended in a lone point, and the sign-off
+# found those nets open and without parasitics. The router treats a net whose first path is FIXED as fixed and never
+# rips it up. The nets of the clock that the ECO unrouted have no wires and are routed as before.
+set ::env(POST_DRT_LIBRARY) 1
+source $::env(POST_DETAIL_ROUTE_TCL)
+unset ::env(POST_DRT_LIBRARY)
+
+proc eco_route_retype {wire type} {
+  set entries {}
+  foreach entry [post_drt_decode $wire] {
+    switch -- [lindex $entry 0] {
+      PATH - JUNCTION { lset entry 2 $type }
+      SHORT - VWIRE { lset entry 3 $type }
+    }
+    lappend entries $entry
+  }
+  post_drt_encode $wire $entries {}
+}
+
+set fixed_clocks {}
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] eq "CLOCK" && $wire ne "NULL"} {
+    eco_route_retype $wire FIXED
+    lappend fixed_clocks $net
+  }
+}
+puts "eco clock nets fixed for the route: [llength $fixed_clocks]"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   error "the design has unrouted nets"
+}
+
+foreach net $fixed_clocks {
+  eco_route_retype [$net getWire] ROUTED
 }
 
 # the minimum-area patches that stick out of wide clock wires, as after the top's own route
