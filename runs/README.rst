@@ -472,6 +472,39 @@ figure is the fast corner's.
      - 319 added
      - not read
      - `slice-b0`_
+   * - b0-12
+     - rat_slice B0, run b0-11's plan with planned gates reusing swept gates of their own master in place, commit 8df2b99
+     - routed, final, SIGNOFF PASS (``--record``)
+     - +3.8 (sign-off, SS func)
+     - 0
+     - +10.0
+     - not reported
+     - 0 (route of the sizing pass)
+     - 292 added
+     - not read
+     - `slice-b0`_
+   * - top-18
+     - rat_top, run top-17's routed top with the retire unit's functional ECO and the timing ECO, ECO route with the clock nets free
+     - ECO route (20 iterations), filled, reported, GDS; sign-off stopped after 14 checks
+     - -63.0 (sign-off, SS func, on 21 cut clock nets); +15.1 (ECO session)
+     - -813.5 (sign-off)
+     - -44.4 (sign-off, FF); +10.0 (ECO session)
+     - not read
+     - 281 after 20 iterations (240 rect-only, 41 spacing, all on clock nets); lvs: 21 clock nets open, 1 short
+     - 621 changed or new in the ECO session
+     - not read
+     - `top-route`_
+   * - top-19
+     - rat_top, run top-18's ECO database routed again with every clock net that has wires fixed, commit 2a97acc
+     - ECO route (18 iterations), filled, reported, GDS; sign-off of parasitics, slack, electrical and lvs
+     - +13.7 (sign-off, SS func)
+     - 0
+     - +4.4 (sign-off, FF)
+     - not read
+     - 3 after 18 iterations (rect-only, on a clock net that the ECO unrouted)
+     - 621 changed or new in the ECO session
+     - not read
+     - `top-route`_
    * - top-b0-1
      - rat_top B0, functional ECO on run top-10's routed top
      - database before detailed route; not routed

@@ -16,20 +16,20 @@ rat_slice,timed_endpoints,11383
 rat_slice,wire_length_um,263692
 rat_slice_b0,bench_rename_latency_max,4
 rat_slice_b0,bench_renamed_per_cycle,8
-rat_slice_b0,cell_area_um2,2980.39
+rat_slice_b0,cell_area_um2,2980.74
 rat_slice_b0,core_area_um2,6496.38
 rat_slice_b0,die_area_um2,6887.36
 rat_slice_b0,die_aspect,1.58689
-rat_slice_b0,eco_cells,319
+rat_slice_b0,eco_cells,292
 rat_slice_b0,excepted_endpoints,0
 rat_slice_b0,exceptions,2
-rat_slice_b0,hold_slack_ns,0.009958
+rat_slice_b0,hold_slack_ns,0.00997
 rat_slice_b0,period_ns,1.25
-rat_slice_b0,power_mw,13.6293
-rat_slice_b0,setup_slack_ns,0.004546
+rat_slice_b0,power_mw,13.6303
+rat_slice_b0,setup_slack_ns,0.003793
 rat_slice_b0,synth_cells,21956
 rat_slice_b0,timed_endpoints,11433
-rat_slice_b0,wire_length_um,273422
+rat_slice_b0,wire_length_um,274304
 rat_top,bench_rename_latency_max,4
 rat_top,bench_renamed_per_cycle,8
 rat_top,cell_area_um2,8076.43

@@ -903,24 +903,31 @@ cells.
      - 319, 0
      - 292, 0
 
-The sign-off (``signoff run signoff/rat_slice_b0.toml -j 3 --record``,
-started on the first frozen list) had passed 23 checks when this record was
-written, among them equiv, rtl, lvs, routing, electrical, slack, power and
-ir. Frozen failed on the 29 reused names alone, and its placement item
-found no other change than the 98 removed gates. Bench, gatesim, drc,
-mutants and goals had not ended. The worst setup path at SS
-(``u_ret_map.slot_valid[2]`` to ``fr_tag[77]``) runs through base cells
-alone. It reads 0.7 ps less than in run b0-11, where the sizing session had
-sized ``_23709_`` on it in place. This session read +5.0 ps, at the margin,
-so it let no base cell go.
+The sign-off started on the first frozen list failed frozen on the 29
+reused names alone, and its placement item found no other change than the
+98 removed gates. Its log ends after bench, without a verdict. A first
+sign-off on the cut list was stopped by a memory watchdog
+beside the top's routes. The second (``signoff run
+signoff/rat_slice_b0.toml -j 3 --record``, 1 h 41 min beside the top's ECO
+route) reads SIGNOFF PASS::
+
+    PASS  frozen       6 of 6 items passed, 88 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS rat_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=13.63 period_ns=1.25 setup_slack_ns=0.003793 hold_slack_ns=0.00997 ... eco_cells=292
+
+The worst setup path at SS (``u_ret_map.slot_valid[2]`` to ``fr_tag[77]``)
+runs through base cells alone. It reads 0.7 ps less than in run b0-11,
+where the sizing session had sized ``_23709_`` on it in place. This
+session read +5.0 ps, at the margin, so it let no base cell go.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The four slew pins of the sizing session are estimates on nets whose loads
 the pass moved behind new buffers, and the sign-off's electrical check finds
-no pin over the limit. The frozen check has not been run on the cut list,
-and no whole sign-off has run on it, so the B0 slice is not signed off. The matching distance was not swept for
+no pin over the limit. The frozen list of this database was cut by the rule
+of commit a847b7c, not written by it, and the ECO has not been run again
+from the start with that commit. The matching distance was not swept for
 timing, and the ABC mappings were counted on the plan step alone and never
-built. The detailed routes peaked at 9.5 GB (9.7 GB in run b0-11). The B0
-top has not been built with this slice's views.
+built. The detailed routes peaked at 9.5 GB (9.7 GB in run b0-11).

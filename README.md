@@ -15,34 +15,31 @@ SRAMs), and is hardened once and placed eight times. `rat_top` holds the
 APB registers. The specification is in `doc/spec.rst`, the ports and registers
 in `doc/interface.rst`.
 
-![rat_top as detailed-routed in run top-17, before its timing ECO (make top-picture TOP_PICTURE_VARIANT=base)](runs/rat_top_top17.png)
+![rat_top after its functional and timing ECOs and the ECO route of run top-19 (make top-picture TOP_PICTURE_VARIANT=eco)](runs/rat_top_top19.png)
 
 ## Release 1.0
 
 Release 1.0 is not declared. Its condition, one clean `make signoff` that
 signs off both revisions of both levels, is not met. The state, from the
-runs that each row names, is below: run top-16 built the slice from commit
-cfa197c and signed it off, and built the top, from commit e6ee6f0, to its
-global route; run top-17 routed that top with the route mends of commit
-63a7970 and ran its timing ECO (commit d5127a6); run top-11's clone built
-from commit c54c011.
+runs that each row names, is below. Run top-16 built the base slice from
+commit cfa197c and signed it off, and built the top from commit e6ee6f0 to
+its global route. Run top-17 routed that top with the route mends of commit
+63a7970. Runs top-18 and top-19 took the current RTL into it by a functional
+ECO and ran its timing ECO and the ECO's route. Run b0-12 built the B0 slice
+at commit 8df2b99.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
-| `rat_slice` B0 | yes | run b0-12: 292 cells added, none moved (goal at most 300); its sign-off failed frozen on a list that named 29 reused gates, and the run with the cut list is still to come; setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`, not ended) |
-| `rat_top` base, RTL of commit 33d8459, as routed | yes | not signed off: timing groups read setup -10.4 ps (3 endpoints), hold -12.6 ps (49 endpoints), 36 slew pins and 1 load pin over; clocks pass (port skew 32.4 ps); lock, size, structure, design, placement, crossings, grid, lvs, equiv, macros and power pass; routing finds no open or short and fails only on 5 markers of the three nets that the ECO unroutes; the other checks were not run to their end | top-17 |
-| `rat_top` base, current RTL, after the retire unit's functional ECO and the timing ECO | no | not judged: the ECO sessions repaired setup to +15.1 ps and hold to +10.0 ps with no slew or load pin over; its detailed route, one call started without the nets of the two pins that earlier routes stopped on, passed the seventh iteration where earlier routes stopped and was stopped by the kernel for lack of memory in its tenth, with a CI run beside it; its second start could not end within the session | top-18 |
-| `rat_top` base, RTL before commit 8e2f82c | yes | SIGNOFF FAIL: setup -30.2 ps (18 endpoints), hold -1.0 ps (1 endpoint), 26 slew pins at SS; flat clock and flat timing fail | top-11 (`--record`) |
+| `rat_slice` B0 | yes | SIGNOFF PASS, 29 checks: 292 cells added and none moved (goal at most 300), setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`) |
+| `rat_top` base, current RTL, after its functional and timing ECOs, ECO route with the clock nets free | yes | not signed off: the route cut 21 wide clock nets, which lvs finds open (and 1 short) and parasitics without full parasitics; on that clock the timing groups read setup -63.0 ps and hold -44.4 ps; lock, size, design, structure, crossings, grid, equiv, placement, corners and macros pass, and electrical fails only on its two pending rows; stopped after 14 checks | top-18 |
+| `rat_top` base, the same with the clock nets fixed in the ECO route | yes | not signed off: lvs finds no open and 1 short (`clock_spine_8_net` to two signal nets); parasitics, every timing group (setup +13.7 ps at SS, hold +4.4 ps at FF) and every electrical limit pass, and slack and electrical fail only on four pending rows under which nothing fails, since removed; routing, drc, gatesim, power, ir, frozen and the function checks were not run to their end on it | top-19 (checks run in parts) |
 | `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
 
-Run top-11 was not one clean `make signoff`. It rebuilt the top from run
-top-10's saved placement in the same clone, and its last steps were run by
-their own targets after `make signoff` was stopped (`runs/top_route.rst`).
-The hand-off views of the tops were not written from the current RTL. Those of
-the base slice were written in run top-17 (`make handoff-slice`), and those of
-the B0 slice for run b0-11's database (`make handoff-slice-b0`). Every open item stands in
-`signoff/pending` with its figure and cause.
+The hand-off views of the base top were written from run top-19's database,
+which is not signed off, and the B0 top has none. Those of the base slice were written in run top-17 (`make handoff-slice`), and those of
+the B0 slice for run b0-12's database (`make handoff-slice-b0`). Every open
+item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -58,19 +55,19 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | slice cells (planned 22,000) | 44,000 in the limits | 21,305 synthesized, 22,761 final | 292 added, none moved, goal at most 300 | slice-6, b0-12 |
 | slice outline | 1.6:1, 54% starting utilization | 104.5 x 65.9 um (6,887 um2), aspect 1.587 | the same (frozen) | slice-6, b0-7 |
 | slice setup and hold, every corner and mode | 0 | +8.0 ps setup (SS), +10.1 ps hold (FF); shift with gated registers timed +5,456 ps setup, +10.1 ps hold | +3.8 ps setup (SS), +10.0 ps hold (FF) | top-11, top-13 and top-16 sign-off, b0-12 sign-off (timing checks) |
-| slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-11 sign-off |
+| slice power at TT, bench workload | none | 13.5 mW | 13.6 mW | top-11 sign-off, b0-12 sign-off |
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
 | top outline | about 2:1, channels at most 12 um | 466.1 x 268.4 um (125,099 um2), 1.74:1, channels 11.7 um, spine 116 um | the same (frozen) | top-9 floorplan |
-| top cells (planned 17,000) | 34,000 in the limits | 55,998 synthesized; size check passes | 12 added, 60 removed (before route, RTL before commit 8e2f82c) | top-16, top-17 sign-off of the routed top, top-b0-2 |
+| top cells (planned 17,000) | 34,000 in the limits | 55,998 synthesized; size check passes | 10 added, 48 removed (before route, on run top-18's database) | top-16, top-17 sign-off of the routed top, top-18 |
 | SLVT share | at most 25% | 0% (LVT only) | not built | top-11 |
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 450 | slice 496 to 506, top 98 to 450 | top-11 scan shift check, b0-7, top-b0-2 |
 | flat insertion delay, skew | 600 ps, 100 ps | 504.4 to 639.6 ps, skew 135.2 ps at SS; 328.9 to 454.8 ps, skew 125.9 ps at FF (RTL before commit 8e2f82c; not run on the current RTL's top; its sign-off clocks check reads a mean arrival of 461.3 ps and a skew of 60.9 ps at SS as routed) | not built | top-11 flat clock check, top-17 |
 | flat setup and hold | 0 | -32.4 ps setup (SS func, 41 endpoints), -12.8 ps hold (FF, 9 endpoints), RTL before commit 8e2f82c; not run on the current RTL's top | not built | top-11 flat timing check |
-| top setup and hold, every corner and mode | 0 | RTL of commit 33d8459 as routed: -10.4 ps setup (SS func, 3 endpoints), -12.6 ps hold (FF, 49 endpoints); after the timing ECO: not judged (its session read +15.1 ps setup and +10.0 ps hold before its route) | not built | top-17 |
+| top setup and hold, every corner and mode | 0 | +13.7 ps setup (SS func), +11.6 ps (SS shift), +4.4 ps hold (FF), after the functional and timing ECOs | not built | top-19 sign-off (timing checks) |
 | top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
 | top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on run top-17's routed top (RTL of commit 33d8459), figure not read | not built | top-11 sign-off, top-17 |
-| top DRC, LVS and routing | clean | RTL of commit 33d8459 as routed: LVS passes; routing finds no open or short, and fails only on 2 spacing and 3 rect-only markers of the three clock nets that the timing ECO unroutes; DRC not run; RTL before commit 8e2f82c: routing failed on 1 M6 short and 10 width errors of the wide clock trunk | not built | top-11 sign-off, top-17 |
+| top DRC, LVS and routing | clean | run top-19: LVS finds no open and 1 short (`clock_spine_8_net`); the route ended with 3 rect-only markers on a clock net; routing and DRC checks not run to their end | not built | top-19 sign-off (lvs) |
 
 ## Building and testing
 
@@ -152,145 +149,57 @@ all is corrected to about 245,000 (8 x 22,761 final slice cells and the top's
 63,355 cells after its clock tree).
 
 `rat_slice` passes every check of the sign-off command in both modes (SIGNOFF
-PASS, runs slice-6 to top-13, recorded in `runs/signoff.csv`), after a
+PASS, runs slice-6 to top-16, recorded in `runs/signoff.csv`), after a
 scripted timing ECO on its routed database (`make slice-eco`). Its clock tree
 misses two of the plan's own budgets, which the command does not judge: its
 registers' arrivals spread over 40.6 ps against 25 ps, and the latest comes
 216.2 ps after its clock pin against 200 ps.
 
-Runs top-13 and top-14 are `make signoff` in clean clones (commits eb9e4b9
-and 7857537) on new machines: each rebuilt the slice to SIGNOFF PASS with
-`--record` and the same figures as run top-11, and neither reached the top's
-detailed route inside its working session (the slice 2 h 35 min to 2 h 54 min
-to its views, the top's global route 2 h 30 min in run top-13), so the top's
-figures below are still run top-11's. Run top-14 found why the global
-route's hold repair takes about an hour (`runs/top_route.rst`): the clock
-tree stage estimated clock wires with M5's resistance, so its own session
-saw the clock about 30% earlier than every later session (on one path,
-capture at 359.3 ps in its session and 517.8 ps read again, fast corner);
-its 2,187 hold buffers worked on a clock that the global route, the ECO and
-sign-off never see, and the global route's repair started again from
--76.1 ps on 826 endpoints. The tree builder's late arrivals at the slow
-corner were 482 to 551 ps with M5's resistance and 580 to 697 ps with the
-platform's, for nearly the same tree; the routed tree of run top-11 read
-639.6 ps after its ECO's reroute. With the platform's resistance alone the
-tree stage's hold repair stopped at -99.95 ps after 1,903 buffers.
+The top's current database is built in four steps on run top-17's routed top
+(`runs/top_route.rst`), which was laid out from the RTL of commit 33d8459:
 
-Run tree-1 rebuilt the top's tree against the estimate that later stages keep
-(`runs/top_clock.rst`, the specification's clock section): the tree stage
-now estimates clock wires at the platform's resistance, three register feeds
-on the root hang every group on its third of the spine, and 66 shared, tap,
-group and first-level nets take a wide rule (three times the width) that the
-estimates and the router both follow. On the same placement the top's
-registers spread 65.4 ps at the placement estimate (the tree before: 136.9 ps)
-and 60.3 ps on the global routes (437.3 to 497.6 ps, slow corner), the plan's
-60 ps. Those figures come from probes of the tree alone; the tree stage's hold
-repair, the slice pins and the routed tree were not measured in run tree-1.
+1. `make top-fix` takes the retire unit's mend of commit 7016c0e into the
+   routed database as a functional ECO (31 gates added, 24 removed, no new
+   flop; ABC proves the database equal to the netlist).
+2. `make top-eco` repairs setup, hold, slew and load on that database. Its
+   session ends at setup +15.1 ps and hold +10.0 ps, with no slew or load
+   pin over, and 1,769 nets without wires.
+3. The ECO's detailed route routes those nets beside the kept wires, with
+   every clock net that has wires fixed.
+4. The flow's report and GDS.
 
-Run top-15, a clean `make signoff` at commit a50b564 with run tree-1's tree
-pulled in before the top's tree stage, rebuilt the slice to SIGNOFF PASS
-(`--record`, `runs/signoff.csv` unchanged; 1 h 32 min to its views on this
-machine) and the B0 slice to SIGNOFF OPEN on its cell goal alone (321). With
-the rebuilt tree the top's tree stage took 7 minutes and its hold repair
-(1,789 buffers) now holds in the global route's estimate: the global route's
-hold repair started from -30.1 ps on 306 endpoints (run top-14: -76.1 ps on
-826) and ended at +10.0 ps with 94 buffers, and the stage took 62 minutes
-instead of 2 h 2 min. Its setup repair stopped at -42.5 ps (with its 11 ps
-margin) on a scan input path from `scan_in[12]` to a slice, whose buffer
-chain crosses the die. Its detailed route (twelve threads) was down to 57
-violations after 21 iterations when the kernel stopped it for lack of memory
-(49.0 GB resident, against 30.1 GB in run top-11), so run top-15 has no
-routed top, ECO or top sign-off (`runs/top_route.rst`).
+Run top-18 routed step 3 with the clock nets free. The router cut the wires
+of 21 wide clock nets, and the sign-off found them open (lvs) and without
+parasitics. Its other checks that ran passed, except the timing groups on
+that broken clock (setup -63.0 ps, hold -44.4 ps). Run top-19 is the route
+with the clock nets fixed. Its route ended with 3 markers, and on its
+database parasitics, every timing group and every electrical limit pass, and
+lvs finds no open but one short between `clock_spine_8_net` and two signal
+nets. The other checks were not run on it, and the base top's hand-off views
+in `build/handoff/base` were written from it.
 
-Run top-16 built the top with the RTL of commit 8e2f82c on a new machine.
-The stages before detailed routing took 50 minutes (global route overflow 0,
-no clock net lost its wide rule; setup +15.0 ps and hold +0.9 ps at SS at the
-placement estimate). On eight threads the detailed route stayed at 28.3 GB or
-less and was down to 129 violations after 13 iterations (1 h 58 min) when the
-kernel stopped it for lack of memory, with the B0 slice's ECO and a CI run
-beside it. So run top-16 has no routed top with the current RTL; the detailed
-route needs about 28 GB with no more than about 15 GB of other work beside
-it (`runs/top_route.rst`).
-
-Run top-17 routed run top-16's global-routed top again (`runs/top_route.rst`).
-Most of what run top-16's route had left were rect-only markers on the wide
-clock nets: the router's minimum-area patches of short M4 stubs, sized for the
-default width, stick out of the 72 nm wires, and the nets into the slices' 24
-nm clk pins narrowed on M5 itself (run ndr-probe, a route of the wide nets
-alone). The four slice clock nets are now routed at the default width with
-twice the spacing, the route stops after 20 iterations, and a hook after the
-route drops the patches that stick out of wide wires (commit 63a7970). On
-eight threads the route took 2 h 25 min at 30.8 GB and ended with 77 markers,
-72 of them such patches (26 dropped); the timing ECO unroutes the nets of the
-others. The routed top reads setup -10.4 ps and hold -12.6 ps in sign-off's
-timing groups, and its clocks check passes (port skew 32.4 ps, against 77.2 ps
-in run top-11). The timing ECO's session repaired setup to +15.1 ps and hold
-to +10.0 ps with 618 changed cells and unrouted 1,647 nets, but its detailed
-route stopped twice with DRT-1231 on pins of cells that it had not touched,
-and each retry is a whole route again, so the top after its ECO has no final
-database yet and neither top is signed off with the current RTL. The B0 top,
-which starts from that database, was not built.
-
-Run top-18 took the retire unit's mend of commit 7016c0e into run top-17's
-routed top as a functional ECO (`make top-fix`: 31 new gates, 24 removed, no
-new flop, proved equal to the netlist by ABC), and ran the timing ECO on that
-database, which now also sizes drivers over the load limit and buffers loads
-over the slew limit behind gates without a larger size: its session ends at
-setup +15.1 ps and hold +10.0 ps with no slew or load pin over. A route in two
-calls, the second from the first's saved database, stopped in the second with
-DRT-0206 on a wide clock net, so the route is one call again, started without
-the nets of the two pins that earlier routes stopped on with DRT-1231; it
-passed the iteration where they had stopped, and was stopped by the kernel for
-lack of memory in its tenth, with a CI run beside it. Its second start could
-not end within the session, so the top after its ECO still has no final
-database (`runs/top_route.rst`).
-
-`rat_top` was last built to the end in run top-11, from run top-10's saved
-placement with the test nets named apart from their buffers
-(`runs/top_route.rst`). The naming fix let every check of the sign-off command
-run: structure, equivalence, crossings, gate-level simulation, power and
-parasitics now pass. The timing ECO (`make top-eco`) repaired setup from -43.4
-ps to +14.0 ps, hold from -28.1 ps to +10.0 ps and slew from 85 pins to one in
-its session, but its detailed route of the changed nets beside the kept wires
-read 5.4 million violations after the router's first iteration, so every
-signal net was routed again from its global guides. That reroute lost the
-gain, as in run top-6: the sign-off command reads setup -30.2 ps, hold -1.0 ps
-and 26 slew pins at the slow corner, and the project's flat checks read setup
--32.4 ps, hold -12.8 ps, and a flat insertion of 639.6 ps with a skew of 135.2
-ps, since a rerouted clock net made the control unit's registers late. The top
-is not signed off.
-
-The 5.4 million violations came from the ECO's own session, which extracted
-the parasitics itself; extraction orders every net's wires again in the
-database (1.7 million violations on the routed slice against 834 without it,
-run eco-probe). The ECO now reads the final report's SPEF and routes only the
-changed nets. In run top-12 (`runs/top_route.rst`) that route read 5,607
-violations after its first iteration and 711 after its second, then stopped
-with DRT-1231 on an unchanged register's scan input; the retry that unroutes
-such a pin's net failed on the pin's name, which is fixed but has not run.
-The ECO's route of the changed nets alone is the open item that the rest
-waits on.
-
-The global-route estimate read about 43 ps better than the routed top in run
-top-11 (64 ps in run top-10), with the layer RC fitted to run top-9's routed
-top; the cause is not found.
+The top's tree, rebuilt in run tree-1 (`runs/top_clock.rst`, the
+specification's clock section), estimates clock wires at the platform's
+resistance in every stage, hangs every register group on its third of the
+spine, and gives 66 nets of the trunk a wide rule. The four nets into the
+slices' clock pins are routed at the default width with twice the spacing,
+and a hook after the route drops the router's minimum-area patches that stick
+out of wide wires. The flat timing and flat clock checks were last run on run
+top-11's top, with the RTL before commit 8e2f82c. The global-route estimate
+read about 43 ps better than the routed top in run top-11, and the cause is
+not found.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off.
 It takes longer than a working session, so every stage is a file target of
 the flow or is skipped once its output exists, and a stopped run resumes from
-the last stage it saved. In run top-10 the slice (four threads) reached its
-hand-off views in 67 minutes and its sign-off (six) took about 19 minutes;
-the top (twelve) took 25 minutes to its clock tree, 45 minutes for its global
-route, 71 minutes for detailed routing and 8 for the fill and GDS. In run
-top-11 the global route took 82 minutes (63 of them in hold repair),
-detailed routing 53 minutes (30.1 GB), and the ECO's full reroute about 60
-minutes. The slice's figures repeat exactly from run to run at its fixed
-thread count (runs top-7 to top-11).
+the last stage it saved. The slice reaches its views in 67 to 92 minutes on
+four threads and its sign-off takes 19 to 75 minutes. The top's detailed route
+needs about 31 GB on eight threads with nothing large beside it: 2 h 25 min in
+run top-17 and 2 h 42 min for the ECO route of run top-18. The slice's figures
+repeat exactly from run to run at its fixed thread count (runs top-7 to
+top-11).
 
-Open items stand in `signoff/pending`, each with its figure. `make handoff`
-writes the slice's views of both revisions (run b0-6), and fails at its end
-on the B0 top, which has no final database; the base top's views were not
-built from run top-11.
+Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## B0 sources
 
@@ -319,94 +228,33 @@ clock tree kept. It synthesizes the patched sources with the slice's
 settings, finds the registers, clock-gate enables and macro inputs whose
 function changed by simulation from matching register states, and copies
 their cones into the database, cut at existing nets of the same function or
-patched by a select on the old function. ABC proves the plan and, at the
-end, the whole final database equal to the synthesized netlist. New cells
-are placed alone by incremental global placement and repaired on placement
-parasitics with every existing cell and net untouchable; the changed nets
-alone are routed beside the kept wires, and a second pass (`make
-slice-b0-size`) sizes the new cells on the extracted wires of that route,
-moves new loads off held base drivers over the slew limit behind a buffer,
-and routes the nets it changed again. `SLICE_B0_ROUTE_ALL=1` routes every
-signal net again instead, as runs b0-4 to b0-7 did. The ECO writes the names that the frozen
-check lets differ (new flops and swept gates) into `frozen.toml` beside the
-database, and `signoff/rat_slice_b0.toml` reads them; runs that judge no
-layout read `signoff/rat_slice_b0.no_eco.toml` instead.
+patched by a select on the old function. Planned gates that one library cell
+can merge into their only load are merged. ABC proves the plan and, at the
+end, the whole final database equal to the synthesized netlist. The gates
+that lose their last load are swept. New cells are placed alone by
+incremental global placement, and a planned gate that lands within
+`SLICE_B0_REUSE_DISTANCE` (20 um) of a swept gate of its own master takes
+that gate's name, place and orientation instead, so that the base cell stays
+and only its wiring changes. The new logic is repaired on placement
+parasitics with every other existing cell and net untouchable, and the
+changed nets alone are routed beside the kept wires. A second pass (`make
+slice-b0-size`) sizes the new cells on the extracted wires of that route to
+10% under the slew limit, moves new loads off held base drivers over the
+limit behind a buffer, may size a held base cell in place on a path under
+`ECO_BASE_SETUP_MARGIN` (5 ps) where the sites it grows into are empty, and
+routes the nets it changed again. The ECO writes the names that the frozen
+check lets differ (new flops and swept gates that were not reused) into
+`frozen.toml` beside the database, and `signoff/rat_slice_b0.toml` reads
+them; runs that judge no layout read `signoff/rat_slice_b0.no_eco.toml`
+instead.
 
-In run b0-6 (`runs/slice_b0.rst`) the ECO added 408 cells (358 gates of the
-B0 cones, 10 flops, 23 feed buffers, 17 repair buffers), moved none and
-swept 125, against the goal of at most 300 added and moved. The sign-off
-command's equiv and rtl checks find the final netlist equal to the B0
-netlist as synthesized and to the B0 RTL, and frozen, lvs, drc, routing,
-power and ir pass. Its full run read SIGNOFF FAIL on four misses: setup
--12.8 ps and 14 pins up to 9.1 ps over the slew limit, all on base paths and
-nets whose wires the full reroute lengthened, the cell goal, and gatesim's
-`drains` run from two power-up states. The first three are rows in
-`signoff/pending`, and runs of those checks alone read each of them open
-against its row. The `drains` miss came from the bench, whose fills renamed
-past a transaction's size and left the pool short from those states. The B0
-bench now counts its fills, and gatesim passes on run b0-6's netlists from
-every state.
-
-The B0 sources now stop the drain by pointer compares instead of a count,
-proved equal to run b0-6's sources by Yosys at every register and output. In
-run b0-7, the B0 slice rebuilt with them and signed off with `--record`, the
-ECO added 322 cells (280 gates, 10 flops, 20 feed buffers, 12 repair
-buffers), moved none and swept 127. The sign-off reads SIGNOFF FAIL: 25
-checks pass (gatesim, bench, mutants, coverage, equiv, rtl, frozen, lvs, drc,
-routing, power and ir among them), setup reads -40.4 ps at SS (57 endpoints)
-and slew is over the limit on 9 pins at SS and 6 at TT and FF, all on base
-paths that the ECO's full reroute lengthened, and the cell goal misses by 22.
-
-Run b0-8 (`runs/slice_b0.rst`) routes the changed nets alone, after a probe
-showed that the router keeps the wires of a database read from disk
-(`runs/eco_probe.rst`). The first pass added 318 cells, rerouted 1,145 nets
-(642 of them unchanged nets beside its violations, against 22,806 in run
-b0-7) and left -91.8 ps and 37 slew pins on the new logic only; the sizing
-pass added 3 buffers and sized 6 of the ECO's cells. Its sign-off (without `--record`,
-stopped before DRC ended) reads setup -0.5 ps at SS on one base path,
-`u_ret_map.slot_valid[2]` to `fr_tag[77]` (+8.0 ps in the base slice), hold
-+10.1 ps, no pin over the slew limit, and passes lock, placement, equiv,
-frozen, lvs, crossings, clocks and sdc. 321 cells are added against the
-goal of 300. The B0 slice is not signed off.
-
-The sizing pass now also lets go the held base cells on paths under 5 ps in
-its session (`ECO_BASE_SETUP_MARGIN`) for sizing in place: a cell that grows
-keeps its origin, and takes its old size back unless the sites it grows into
-are empty, so that no base cell moves. In run b0-9, built by `make signoff`
-from a clean clone, it sized one base cell (`_23709_`, OR5x1 to OR5x2) and
-took the session from +1.2 ps to +8.3 ps; the sign-off with `--record` reads
-setup +6.8 ps at SS (`u_ret_map.slot_valid[2]` to `fr_tag[73]`), hold
-+10.1 ps at FF, and 321 cells added, none moved, against the goal of 300,
-which stays in `signoff/pending`.
-
-With the queue's drain rule of commit 639c259 the B0 slice was built again in
-run top-16. Its sizing pass stopped on a base cell that it had grown without
-room (ODB-0368, mended in commit 117b6a3), and the sign-off of the next build
-failed on five pins over the slew limit behind new drivers that have no larger
-size (369 ps at `b0_cell_177/A2`). With those loads behind buffers (commit
-e699757) the sign-off with `--record` reads SIGNOFF OPEN: 28 checks pass,
-setup +4.9 ps at SS, hold +10.1 ps at FF, 13.64 mW, and 375 cells are added,
-none moved, against the goal of 300, which stays in `signoff/pending`.
-
-Run b0-10 built the B0 slice again from run top-16's netlist with a plan whose
-gates are merged into their loads where one library cell does both, feed
-buffers counted after the sweep and placed by their drivers, new flops sized
-to the scan twins of larger flops, and the sizing pass's buffers beside held
-drivers: 332 cells added (296 gates, 10 flops, 11 feed, 11 repair and 4 sizing
-buffers), none moved. Its sign-off failed on 4 pins over the slew limit on the
-discard feed's net; the sizing pass run again with its drivers sized to 10%
-under the limit (commit 485dfa0) cleared them in its session without a cell,
-and the final database's sign-off, run on its timing, frozen and goal checks
-alone, finds no pin over the limit, setup +1.4 ps at SS and hold +10.0 ps at
-FF. Run b0-11 built it at commit 485dfa0, whose plan patches a new flop's
-data on the new tail function, and is the revision's current slice: 319 cells
-added (284 gates, 10 flops, 10 feed, 11 repair and 4 sizing buffers), none
-moved, still over the goal. Its sign-off with `--record` reads SIGNOFF OPEN:
-28 checks pass and the cell goal alone is open (`runs/slice_b0.rst`). Run b0-12 builds the same plan with 29 planned gates
-placed as swept base gates of their own master, kept where they stood
-(commit 8df2b99): 292 cells added (255 gates, 10 flops, 10 feed, 12 repair
-and 5 sizing buffers), none moved. Its frozen list named the reused gates,
-which the frozen check fails, and commit a847b7c leaves them out.
+Run b0-12 (`runs/slice_b0.rst`, commit 8df2b99) is the revision's current
+slice. The ECO adds 292 cells and moves none: 255 gates and 10 flops of the
+changed cones, 10 feed buffers, 12 repair buffers of the first pass and 5
+buffers of the sizing pass. 29 more planned gates are swept base gates reused
+in place. Its sign-off with `--record` reads SIGNOFF PASS (29 checks): setup
++3.8 ps at SS, hold +10.0 ps at FF, 13.63 mW. Runs b0-6 to b0-11 in the same
+record trace the count from 408 cells down to 319.
 
 ## B0 top
 
@@ -430,14 +278,10 @@ gates by group, the ECO writes into `frozen.toml`; runs that judge no layout
 read `signoff/rat_top_b0.no_eco.toml`. `make signoff` builds and signs off
 the B0 top after the base top's sign-off.
 
-In run top-b0-1 (`runs/top_b0.rst`), on run top-10's routed top, the ECO
-added 8 cells, moved none and removed 56 (8 flops and 48 gates). Chains 38
-to 40 went from 450 flops to 447, 448 and 447. The new paths read +564.6 ps
-of setup at SS and +31.7 ps of hold at FF in the ECO's session, and ABC
-proves the database before detailed route equal to the B0 netlist. In run
-top-b0-2, on run top-11's final top, it added 12 cells (8 OR2 and 4 hold
-buffers), moved none and removed 60 (8 flops and 52 gates), with 77 nets to
-route, after a fix that lets the hold repair buffer in front of the
-registers that new cells drive. The detailed route, the finish and the
-sign-off of the B0 top were not run in either.
-
+In run top-b0-2 (`runs/top_b0.rst`), on run top-11's final top, the ECO
+added 12 cells (8 OR2 and 4 hold buffers), moved none and removed 60 (8 flops
+and 52 gates), with 77 nets to route. On run top-18's routed top after its
+timing ECO it added 10 cells (8 OR2 and 2 hold buffers), moved none and
+removed 48, with 65 nets to route, and its route was stopped when that
+database was found to have broken clock nets. No B0 top has been routed, so
+it has no GDS and no sign-off.
