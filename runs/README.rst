@@ -473,7 +473,7 @@ figure is the fast corner's.
      - not read
      - `slice-b0`_
    * - b0-12
-     - rat_slice B0, run b0-11's plan with planned gates reusing swept gates of their own master in place, commit 8df2b99
+     - rat_slice B0, run b0-11's plan with planned gates reusing swept gates of their own master in place, commit c34471c
      - routed, final, SIGNOFF PASS (``--record``)
      - +3.8 (sign-off, SS func)
      - 0

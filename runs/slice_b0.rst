@@ -819,7 +819,7 @@ Run b0-12
 ---------
 
 Run b0-12 is the B0 slice built again from run b0-11's netlist and timing
-ECO database (``make slice-b0-eco SLICE_CORES=3``) at commit 8df2b99, with
+ECO database (``make slice-b0-eco SLICE_CORES=3``) at commit c34471c, with
 run b0-11's plan of 284 gates unchanged. Its 292 added cells meet the goal
 of at most 300.
 
@@ -865,7 +865,7 @@ logs::
 
 The sweep's list for the frozen check first kept the reused names, and the
 sign-off failed frozen on them (``29 frozen.except names that match no
-change``), since a reused gate keeps its place and master. Commit a847b7c
+change``), since a reused gate keeps its place and master. Commit 3e58478
 leaves them out. The list of this database was cut by the same rule to 108
 names (10 flops and 98 removed gates).
 
@@ -927,7 +927,7 @@ Not run or not checked
 The four slew pins of the sizing session are estimates on nets whose loads
 the pass moved behind new buffers, and the sign-off's electrical check finds
 no pin over the limit. The frozen list of this database was cut by the rule
-of commit a847b7c, not written by it, and the ECO has not been run again
+of commit 3e58478, not written by it, and the ECO has not been run again
 from the start with that commit. The matching distance was not swept for
 timing, and the ABC mappings were counted on the plan step alone and never
 built. The detailed routes peaked at 9.5 GB (9.7 GB in run b0-11).

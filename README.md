@@ -26,7 +26,7 @@ commit cfa197c and signed it off, and built the top from commit e6ee6f0 to
 its global route. Run top-17 routed that top with the route mends of commit
 63a7970. Runs top-18 and top-19 took the current RTL into it by a functional
 ECO and ran its timing ECO and the ECO's route. Run b0-12 built the B0 slice
-at commit 8df2b99.
+at commit c34471c.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
@@ -248,7 +248,7 @@ check lets differ (new flops and swept gates that were not reused) into
 them; runs that judge no layout read `signoff/rat_slice_b0.no_eco.toml`
 instead.
 
-Run b0-12 (`runs/slice_b0.rst`, commit 8df2b99) is the revision's current
+Run b0-12 (`runs/slice_b0.rst`, commit c34471c) is the revision's current
 slice. The ECO adds 292 cells and moves none: 255 gates and 10 flops of the
 changed cones, 10 feed buffers, 12 repair buffers of the first pass and 5
 buffers of the sizing pass. 29 more planned gates are swept base gates reused
