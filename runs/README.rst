@@ -501,7 +501,7 @@ figure is the fast corner's.
      - 0
      - +4.4 (sign-off, FF)
      - not read
-     - 3 after 18 iterations (rect-only, on a clock net that the ECO unrouted)
+     - 3 after 18 iterations (rect-only, on a clock net that the ECO unrouted); routing check: 165 markers between fixed clock nets and signal nets (2 shorts)
      - 621 changed or new in the ECO session
      - not read
      - `top-route`_

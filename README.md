@@ -33,7 +33,7 @@ at commit c34471c.
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF PASS, 29 checks: 292 cells added and none moved (goal at most 300), setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`) |
 | `rat_top` base, current RTL, after its functional and timing ECOs, ECO route with the clock nets free | yes | not signed off: the route cut 21 wide clock nets, which lvs finds open (and 1 short) and parasitics without full parasitics; on that clock the timing groups read setup -63.0 ps and hold -44.4 ps; lock, size, design, structure, crossings, grid, equiv, placement, corners and macros pass, and electrical fails only on its two pending rows; stopped after 14 checks | top-18 |
-| `rat_top` base, the same with the clock nets fixed in the ECO route | yes | not signed off: lvs finds no open and 1 short (`clock_spine_8_net` to two signal nets); parasitics, every timing group (setup +13.7 ps at SS, hold +4.4 ps at FF) and every electrical limit pass, and slack and electrical fail only on four pending rows under which nothing fails, since removed; routing, drc, gatesim, power, ir, frozen and the function checks were not run to their end on it | top-19 (checks run in parts) |
+| `rat_top` base, the same with the clock nets fixed in the ECO route | yes | not signed off: lvs finds no open and 1 short (`clock_spine_8_net` to two signal nets); routing finds 165 markers, each between a fixed clock net and a routed signal net (2 shorts, 163 spacing); parasitics, every timing group (setup +13.7 ps at SS, hold +4.4 ps at FF) and every electrical limit pass, and slack and electrical fail only on four pending rows under which nothing fails, since removed; drc, gatesim, power, ir, frozen and the function checks were not run to their end on it | top-19 (checks run in parts) |
 | `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
 
 The hand-off views of the base top were written from run top-19's database,
@@ -67,7 +67,7 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | top setup and hold, every corner and mode | 0 | +13.7 ps setup (SS func), +11.6 ps (SS shift), +4.4 ps hold (FF), after the functional and timing ECOs | not built | top-19 sign-off (timing checks) |
 | top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
 | top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on run top-17's routed top (RTL of commit 33d8459), figure not read | not built | top-11 sign-off, top-17 |
-| top DRC, LVS and routing | clean | run top-19: LVS finds no open and 1 short (`clock_spine_8_net`); the route ended with 3 rect-only markers on a clock net; routing and DRC checks not run to their end | not built | top-19 sign-off (lvs) |
+| top DRC, LVS and routing | clean | run top-19: LVS finds no open and 1 short; routing finds 165 markers between fixed clock nets and routed signal nets (2 shorts, 163 spacing); DRC not run | not built | top-19 sign-off (lvs, routing) |
 
 ## Building and testing
 
@@ -174,8 +174,10 @@ parasitics. Its other checks that ran passed, except the timing groups on
 that broken clock (setup -63.0 ps, hold -44.4 ps). Run top-19 is the route
 with the clock nets fixed. Its route ended with 3 markers, and on its
 database parasitics, every timing group and every electrical limit pass, and
-lvs finds no open but one short between `clock_spine_8_net` and two signal
-nets. The other checks were not run on it, and the base top's hand-off views
+lvs finds no open. The routing check finds 165 markers (2 shorts and 163
+spacing markers), each between a clock net that the route kept fixed and a
+signal net that it routed, which the router's own markers did not name. The
+other checks were not run on it, and the base top's hand-off views
 in `build/handoff/base` were written from it.
 
 The top's tree, rebuilt in run tree-1 (`runs/top_clock.rst`, the
