@@ -42,6 +42,8 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 # wide clock nets: clock_root_net lost its M4 run from 158.3 to 210.9 um and ended in a lone point, and the sign-off
 # found those nets open and without parasitics. The router treats a net whose first path is FIXED as fixed and never
 # rips it up. The nets of the clock that the ECO unrouted have no wires and are routed as before.
+# In run top-19 the router then kept the clock wires but did not hold the signal wires that it routed to their rules:
+# sign-off found 163 spacing markers and 2 shorts between them that the router's markers did not name.
 set ::env(POST_DRT_LIBRARY) 1
 source $::env(POST_DETAIL_ROUTE_TCL)
 unset ::env(POST_DRT_LIBRARY)
