@@ -159,3 +159,33 @@ all base paths of run top-11's routed top), and hold at FF went from -1.5 ps
 edit to -0.8 ps after the repair. The detailed route, the finish, the end
 check and the sign-off of the B0 top were not run: the route needs a 30 GB
 slot that the base top's sign-off left no time for.
+
+Run top-b0-3
+------------
+
+Run top-b0-3 is the B0 top's ECO on run top-20's routed top after its timing
+ECO (variant ``eco``), with run b0-12's B0 slice views, in run top-20's
+clone (``make top-b0-eco``, commit 7d87634; the B0 synthesis of the current
+sources was already there). The plan and the ECO::
+
+    new flops: 0, new cells: 8, new nets: 8, cut at existing nets: 16, shared within the plan: 0, endpoints rewired: 8
+    eco_b0: 8 nets, 8 cells, 8 endpoints rewired, 8 flops to remove
+    eco_b0: 48 cells removed, of which 40 gates without a load
+    eco_b0: cells added 8, moved 0, resized 0, removed 48
+    eco_b0: nets to route 63
+
+The eight new cells are the OR2 gates of the hold registers' inputs; no hold
+buffer was needed. Chains 37 and 39 went from 452 flops to 448, the others
+unchanged. In the session, after the edit with the changed nets estimated,
+setup read +14.8 ps and hold +4.5 ps, with no slew or load pin over.
+
+The detailed route fixed the 1,198 clock nets that have wires and patched the
+74 of them that have a rule (commit 7d87634). It read 263, 10, 2, 1 and 1
+violations and none after the sixth iteration: 49 min for the router, 51 min
+for the step, at 27.5 GB peak, with the base top's sign-off beside it until
+memory ran short and it was stopped. No fixed net was changed; 63 nets
+were routed that had no wires and 2 routed nets changed their wires. The
+finish and GDS took 11 minutes, and the end check then read::
+
+    eco_cones: every endpoint of the database equals the netlist's on 3 sets of patterns
+    eco_cones: ABC proves every endpoint of the database equal to the netlist's

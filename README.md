@@ -15,7 +15,7 @@ SRAMs), and is hardened once and placed eight times. `rat_top` holds the
 APB registers. The specification is in `doc/spec.rst`, the ports and registers
 in `doc/interface.rst`.
 
-![rat_top after its functional and timing ECOs and the ECO route of run top-19 (make top-picture TOP_PICTURE_VARIANT=eco)](runs/rat_top_top19.png)
+![rat_top after its functional and timing ECOs and the ECO route of run top-20 (make top-picture TOP_PICTURE_VARIANT=eco TOP_PICTURE=runs/rat_top_top20.png)](runs/rat_top_top20.png)
 
 ## Release 1.0
 
