@@ -48,6 +48,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rat_slice_typical
 export HOLD_SLACK_MARGIN = 10
 # layer RC measured on the routed top, for the global-route estimate and the clock tree's wires on M5
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+# the slice abstract of the revision against the one of the database, in the functional ECOs
+export ECO_SLICE_ABSTRACT_TCL = $(TOP_FLOW_DIR)/eco_slice_abstract.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl

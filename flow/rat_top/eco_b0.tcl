@@ -78,7 +78,10 @@ set nets_before [connectivity]
 # the global router watches every edit from here on, and routes the changed nets at the end
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# the B0 slice's abstract against the base slice's, which the database holds: obstructions where it reaches further
+source $::env(ECO_SLICE_ABSTRACT_TCL)
 global_route -start_incremental
+eco_abstract_unwire
 
 # scan chains of the start
 set chains [dict create]
