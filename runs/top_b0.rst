@@ -189,3 +189,36 @@ finish and GDS took 11 minutes, and the end check then read::
 
     eco_cones: every endpoint of the database equals the netlist's on 3 sets of patterns
     eco_cones: ABC proves every endpoint of the database equal to the netlist's
+
+Its sign-off (``signoff run signoff/rat_top_b0.toml -j 6 --record``, beside
+the base top's) passed lock, size, structure, design, placement, crossings,
+grid, frozen, equiv, electrical, parasitics, slack and corners, and lvs
+found 4 shorts::
+
+    FAIL  lvs          6 of 7 items passed, 1082 s
+            fail shorts: 4 shorts: net32704 to scan_out[10] to scan_out[11] to the inside of gen_slice[4].u_slice,
+            net26568 to net26668 to net26669 to net26672, net27148 to the inside of gen_slice[2].u_slice,
+            net35602 to net413 to net435 to net452
+
+The run was then stopped. The database's slices carry the master of the
+start, the base slice's abstract, whose obstruction ends at 103.523 x
+65.267 um of the slice's 104.544 x 65.880 um, and the base top routed
+wires of its own in that margin. The B0 slice's abstract (run b0-12) blocks
+up to 103.955 x 65.699 um: its ECO route put 194 wire shapes between the
+base slice's core and its edge (none of the base slice's shapes lies there),
+and the GDS of the B0 top places the B0 slice's metal under the top's wires.
+The B0 top's ECO now compares the two abstracts
+(``flow/rat_top/eco_slice_abstract.tcl``, commit 334fa2b): each part of the
+new obstruction outside the old one becomes a routing obstruction over every
+slice (96, two strips on six layers of eight slices), and each top net with
+a shape over one of them loses its wires before the incremental global route
+(165 nets in a trial session on run top-20's database).
+
+Run top-b0-4
+------------
+
+Run top-b0-4 is run top-b0-3 again with that step (``make top-b0-eco``,
+commit 334fa2b, the same clone), beside the base top's sign-off. The ECO
+read the same plan and edits as run top-b0-3 (8 cells added, none moved, 48
+removed), removed the wires of the 165 nets over the new obstructions, and
+left 228 nets to route.
