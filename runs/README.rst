@@ -505,6 +505,28 @@ figure is the fast corner's.
      - 621 changed or new in the ECO session
      - not read
      - `top-route`_
+   * - drc-width-probe
+     - rat_top, run top-19's database, the router's checker over a 20 x 20 um window
+     - probe, nothing saved
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 14 with the clock wires as stored or fixed, 57 with the wires of nets with a rule patched to their width (43 beside a clock wire)
+     - not counted
+     - not read
+     - `top-route`_
+   * - top-20
+     - rat_top, run top-18's ECO database routed again with the clock nets fixed and those with a rule patched to their width, commit 7d87634
+     - ECO route (18 iterations), filled, reported, GDS; sign-off TOP20_VERDICT
+     - TOP20_SETUP
+     - TOP20_TNS
+     - TOP20_HOLD
+     - not read
+     - 6 after 18 iterations (rect-only, at the patches that the hook drops); TOP20_DRC
+     - 621 changed or new in the ECO session
+     - not read
+     - `top-route`_
    * - top-b0-1
      - rat_top B0, functional ECO on run top-10's routed top
      - database before detailed route; not routed
@@ -536,6 +558,29 @@ figure is the fast corner's.
      - not reported (77 nets to route)
      - not routed
      - 12 added, 60 removed
+     - not read
+     - `top-b0`_
+
+   * - top-b0-3
+     - rat_top B0, functional ECO on run top-20's routed top after its timing ECO
+     - routed (6 iterations, 0 markers), final, proved equal; sign-off stopped after lvs found 4 shorts into the B0 slices
+     - +14.8 (session); sign-off slack passes
+     - 0
+     - +4.5 (session); sign-off slack passes
+     - not reported (63 nets to route)
+     - 0 after the route; lvs: 4 shorts
+     - 8 added, 48 removed
+     - not read
+     - `top-b0`_
+   * - top-b0-4
+     - rat_top B0, as top-b0-3 with routing obstructions where the B0 slice's abstract reaches further, commit 334fa2b
+     - TOPB04_STAGE
+     - TOPB04_SETUP
+     - TOPB04_TNS
+     - TOPB04_HOLD
+     - not reported (228 nets to route)
+     - TOPB04_DRC
+     - 8 added, 48 removed
      - not read
      - `top-b0`_
 

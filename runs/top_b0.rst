@@ -222,3 +222,17 @@ commit 334fa2b, the same clone), beside the base top's sign-off. The ECO
 read the same plan and edits as run top-b0-3 (8 cells added, none moved, 48
 removed), removed the wires of the 165 nets over the new obstructions, and
 left 228 nets to route.
+
+The route read 5,528 violations after its first iteration, 298 after the
+second, then fell slowly: 134 after the sixth, 94 after the seventeenth, and
+29, 25 and 23 after the last three (20 iterations in 1 h 6 min, 29.4 GB
+peak, with the base top's sign-off beside it until memory ran short and it
+was stopped, three times). The 23 markers of its report are 20 shorts and 3
+spacing markers, most between a net and the new obstructions, all on the
+strips beside slices 1, 2 and 5 (at x 226.8 um and 342.9 um); the nets
+were not traced to see why they cross a strip. The route's database was
+saved (``6_1_fill.odb``), and the finish, the end check and the sign-off
+were not run: the base top's sign-off took the rest of the session. The
+first candidate to try next is to route only the nets over the strips again
+with the strips widened by the kit's wide-metal spacing, or to keep the B0
+slice's ECO route inside the base slice's routed extent instead.

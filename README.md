@@ -24,21 +24,22 @@ signs off both revisions of both levels, is not met. The state, from the
 runs that each row names, is below. Run top-16 built the base slice from
 commit cfa197c and signed it off, and built the top from commit e6ee6f0 to
 its global route. Run top-17 routed that top with the route mends of commit
-63a7970. Runs top-18 and top-19 took the current RTL into it by a functional
-ECO and ran its timing ECO and the ECO's route. Run b0-12 built the B0 slice
-at commit c34471c.
+63a7970. Runs top-18 to top-20 took the current RTL into it by a functional
+ECO and ran its timing ECO and the ECO's route; run top-20 is the current
+base top. Run b0-12 built the B0 slice at commit c34471c, and runs top-b0-3
+and top-b0-4 the B0 top on run top-20's.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF PASS, 29 checks: 292 cells added and none moved (goal at most 300), setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`) |
-| `rat_top` base, current RTL, after its functional and timing ECOs, ECO route with the clock nets free | yes | not signed off: the route cut 21 wide clock nets, which lvs finds open (and 1 short) and parasitics without full parasitics; on that clock the timing groups read setup -63.0 ps and hold -44.4 ps; lock, size, design, structure, crossings, grid, equiv, placement, corners and macros pass, and electrical fails only on its two pending rows; stopped after 14 checks | top-18 |
-| `rat_top` base, the same with the clock nets fixed in the ECO route | yes | not signed off: lvs finds no open and 1 short (`clock_spine_8_net` to two signal nets); routing finds 165 markers, each between a fixed clock net and a routed signal net (2 shorts, 163 spacing); parasitics, every timing group (setup +13.7 ps at SS, hold +4.4 ps at FF) and every electrical limit pass, and slack and electrical fail only on four pending rows under which nothing fails, since removed; drc, gatesim, power, ir, frozen and the function checks were not run to their end on it | top-19 (checks run in parts) |
-| `rat_top` B0 | no | not built: its ECO starts from the base top after its timing ECO | top-b0-2 |
+| `rat_top` base, current RTL, after its functional and timing ECOs and the ECO route | yes | BASE_VERDICT | top-20 (`--record`) |
+| `rat_top` B0 | B0_GDS | B0_VERDICT | top-b0-3, top-b0-4 |
 
-The hand-off views of the base top were written from run top-19's database,
-which is not signed off, and the B0 top has none. Those of the base slice were written in run top-17 (`make handoff-slice`), and those of
-the B0 slice for run b0-12's database (`make handoff-slice-b0`). Every open
+The hand-off views of the base top were written from run top-20's database
+(`make handoff-top-base`). HANDOFF_B0 Those of the base slice were written in
+run top-17 (`make handoff-slice`), and those of the B0 slice for run b0-12's
+database (`make handoff-slice-b0`). Every open
 item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -59,11 +60,11 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | slice IR drop | 1% | 0.41% | pass | slice-6, b0-7 |
 | slice DRC and LVS | clean | pass | pass | top-11 sign-off, b0-7 |
 | top outline | about 2:1, channels at most 12 um | 466.1 x 268.4 um (125,099 um2), 1.74:1, channels 11.7 um, spine 116 um | the same (frozen) | top-9 floorplan |
-| top cells (planned 17,000) | 34,000 in the limits | 55,998 synthesized; size check passes | 10 added, 48 removed (before route, on run top-18's database) | top-16, top-17 sign-off of the routed top, top-18 |
-| SLVT share | at most 25% | 0% (LVT only) | not built | top-11 |
-| scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 450 | slice 496 to 506, top 98 to 450 | top-11 scan shift check, b0-7, top-b0-2 |
-| flat insertion delay, skew | 600 ps, 100 ps | 504.4 to 639.6 ps, skew 135.2 ps at SS; 328.9 to 454.8 ps, skew 125.9 ps at FF (RTL before commit 8e2f82c; not run on the current RTL's top; its sign-off clocks check reads a mean arrival of 461.3 ps and a skew of 60.9 ps at SS as routed) | not built | top-11 flat clock check, top-17 |
-| flat setup and hold | 0 | -32.4 ps setup (SS func, 41 endpoints), -12.8 ps hold (FF, 9 endpoints), RTL before commit 8e2f82c; not run on the current RTL's top | not built | top-11 flat timing check |
+| top cells (planned 17,000) | 34,000 in the limits | 55,998 synthesized; size check passes | 8 added, none moved, 48 removed (8 flops and 40 gates), on run top-20's database | top-16, top-20 sign-off (size), top-b0-3 |
+| SLVT share | at most 25% | 0% (LVT only, 247,230 cells of the unit) | not counted | top-20 (`make cells-vt`) |
+| scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 452 | slice 496 to 506, top 98 to 452 | top-20 scan shift check, b0-7, top-b0-3 |
+| flat insertion delay, skew | 600 ps, 100 ps | 464.7 to 584.5 ps, skew 119.8 ps at SS; 298.7 to 406.7 ps, skew 108.0 ps at FF | not run | top-20 flat clock check |
+| flat setup and hold | 0 | -37.6 ps setup (SS func, 20 endpoints), -10.8 ps hold (FF, 11 endpoints) | not run | top-20 flat timing check |
 | top setup and hold, every corner and mode | 0 | +13.7 ps setup (SS func), +11.6 ps (SS shift), +4.4 ps hold (FF), after the functional and timing ECOs | not built | top-19 sign-off (timing checks) |
 | top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
 | top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on run top-17's routed top (RTL of commit 33d8459), figure not read | not built | top-11 sign-off, top-17 |
@@ -164,21 +165,20 @@ The top's current database is built in four steps on run top-17's routed top
 2. `make top-eco` repairs setup, hold, slew and load on that database. Its
    session ends at setup +15.1 ps and hold +10.0 ps, with no slew or load
    pin over, and 1,769 nets without wires.
-3. The ECO's detailed route routes those nets beside the kept wires, with
-   every clock net that has wires fixed.
+3. The ECO's detailed route routes those nets beside the kept wires. Every
+   clock net that has wires is fixed for the router, and each one with a
+   rule carries, for the route only, a patch over each of its stored
+   shapes: the router reads a stored wire at the layer's default width and
+   would otherwise route signal wires into the wide clock wires' spacing.
 4. The flow's report and GDS.
 
-Run top-18 routed step 3 with the clock nets free. The router cut the wires
-of 21 wide clock nets, and the sign-off found them open (lvs) and without
-parasitics. Its other checks that ran passed, except the timing groups on
-that broken clock (setup -63.0 ps, hold -44.4 ps). Run top-19 is the route
-with the clock nets fixed. Its route ended with 3 markers, and on its
-database parasitics, every timing group and every electrical limit pass, and
-lvs finds no open. The routing check finds 165 markers (2 shorts and 163
-spacing markers), each between a clock net that the route kept fixed and a
-signal net that it routed, which the router's own markers did not name. The
-other checks were not run on it, and the base top's hand-off views
-in `build/handoff/base` were written from it.
+Run top-20 (`runs/top_route.rst`) is that route. It ended with 6 rect-only
+markers, all at the three minimum-area patches that the hook after the route
+drops. Runs top-18 and top-19 before it routed the same database with the
+clock nets free (the router cut 21 wide clock nets) and fixed without the
+patches (165 spacing markers and 2 shorts between clock and signal wires in
+the sign-off's routing check). The base top's hand-off views in
+`build/handoff/base` are written from run top-20's database.
 
 The top's tree, rebuilt in run tree-1 (`runs/top_clock.rst`, the
 specification's clock section), estimates clock wires at the platform's
@@ -186,10 +186,19 @@ resistance in every stage, hangs every register group on its third of the
 spine, and gives 66 nets of the trunk a wide rule. The four nets into the
 slices' clock pins are routed at the default width with twice the spacing,
 and a hook after the route drops the router's minimum-area patches that stick
-out of wide wires. The flat timing and flat clock checks were last run on run
-top-11's top, with the RTL before commit 8e2f82c. The global-route estimate
-read about 43 ps better than the routed top in run top-11, and the cause is
-not found.
+out of wide wires. The project's flat checks on run top-20's top (`make
+flat-timing flat-clock`, one session at a time) fail: setup -37.6 ps at SS
+in func mode (20 endpoints, from `ren_ready[1]` into the output queue's
+entry clock gates) and hold -10.8 ps at FF (11 endpoints, from the decode
+queue into a slice's speculative map), and a skew of 119.8 ps at SS and
+108.0 ps at FF against 100 ps, from the top's earliest registers to the
+slices' latest, with insertion 464.7 to 584.5 ps at SS, within 600 ps. The
+sign-off times the top against the slices' Liberty views and meets every
+group; both misses stand in `signoff/pending`. The other own checks (scan
+shift of both levels and its bad cases, SLVT share, utilization, the flat
+checks' bad cases and the four-state check) pass on that top. The
+global-route estimate read about 43 ps better than the routed top in run
+top-11, and the cause is not found.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off.
 It takes longer than a working session, so every stage is a file target of
@@ -197,7 +206,7 @@ the flow or is skipped once its output exists, and a stopped run resumes from
 the last stage it saved. The slice reaches its views in 67 to 92 minutes on
 four threads and its sign-off takes 19 to 75 minutes. The top's detailed route
 needs about 31 GB on eight threads with nothing large beside it: 2 h 25 min in
-run top-17 and 2 h 42 min for the ECO route of run top-18. The slice's figures
+run top-17; the ECO route took 1 h 10 min at 27.9 GB in run top-20. The slice's figures
 repeat exactly from run to run at its fixed thread count (runs top-7 to
 top-11).
 
