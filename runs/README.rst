@@ -574,12 +574,12 @@ figure is the fast corner's.
      - `top-b0`_
    * - top-b0-4
      - rat_top B0, as top-b0-3 with routing obstructions where the B0 slice's abstract reaches further, commit 334fa2b
-     - TOPB04_STAGE
-     - TOPB04_SETUP
-     - TOPB04_TNS
-     - TOPB04_HOLD
+     - ECO route (20 iterations), filled; finish, end check and sign-off not run
+     - not read after the route (session as run top-b0-3)
+     - not read
+     - not read after the route
      - not reported (228 nets to route)
-     - TOPB04_DRC
+     - 23 after 20 iterations (20 shorts, 3 spacing, at the new obstructions beside slices 1, 2 and 5)
      - 8 added, 48 removed
      - not read
      - `top-b0`_

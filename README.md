@@ -34,10 +34,10 @@ and top-b0-4 the B0 top on run top-20's.
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF PASS, 29 checks: 292 cells added and none moved (goal at most 300), setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`) |
 | `rat_top` base, current RTL, after its functional and timing ECOs and the ECO route | yes | BASE_VERDICT | top-20 (`--record`) |
-| `rat_top` B0 | B0_GDS | B0_VERDICT | top-b0-3, top-b0-4 |
+| `rat_top` B0 | run top-b0-3 only | not signed off: run top-b0-3's route ended clean and ABC proves its database equal to the B0 netlist, but lvs finds 4 shorts where top wires cross the B0 slices' metal in the base slice's margin (its other checks that ran pass, among them frozen, equiv, slack and electrical); run top-b0-4 routes the top around the B0 slice's abstract and ended its route with 23 markers at those obstructions, not finished | top-b0-3, top-b0-4 |
 
 The hand-off views of the base top were written from run top-20's database
-(`make handoff-top-base`). HANDOFF_B0 Those of the base slice were written in
+(`make handoff-top-base`); the B0 top has none. Those of the base slice were written in
 run top-17 (`make handoff-slice`), and those of the B0 slice for run b0-12's
 database (`make handoff-slice-b0`). Every open
 item stands in `signoff/pending` with its figure and cause.
@@ -265,7 +265,10 @@ changed cones, 10 feed buffers, 12 repair buffers of the first pass and 5
 buffers of the sizing pass. 29 more planned gates are swept base gates reused
 in place. Its sign-off with `--record` reads SIGNOFF PASS (29 checks): setup
 +3.8 ps at SS, hold +10.0 ps at FF, 13.63 mW. Runs b0-6 to b0-11 in the same
-record trace the count from 408 cells down to 319.
+record trace the count from 408 cells down to 319. Its ECO route put 194
+wire shapes between the base slice's core and its edge, outside every shape
+of the base slice, so its abstract blocks up to 103.955 x 65.699 um where the
+base slice's blocks up to 103.523 x 65.267 um (see B0 top).
 
 ## B0 top
 
@@ -289,10 +292,20 @@ gates by group, the ECO writes into `frozen.toml`; runs that judge no layout
 read `signoff/rat_top_b0.no_eco.toml`. `make signoff` builds and signs off
 the B0 top after the base top's sign-off.
 
-In run top-b0-2 (`runs/top_b0.rst`), on run top-11's final top, the ECO
-added 12 cells (8 OR2 and 4 hold buffers), moved none and removed 60 (8 flops
-and 52 gates), with 77 nets to route. On run top-18's routed top after its
-timing ECO it added 10 cells (8 OR2 and 2 hold buffers), moved none and
-removed 48, with 65 nets to route, and its route was stopped when that
-database was found to have broken clock nets. No B0 top has been routed, so
-it has no GDS and no sign-off.
+The B0 slice's abstract blocks more than the base slice's, whose master the
+database keeps: run b0-12's ECO route put wires between the base slice's
+core and its edge, where the base top has wires of its own. Before the
+incremental global route, `flow/rat_top/eco_slice_abstract.tcl` turns each
+part of the B0 obstruction outside the base one into a routing obstruction
+over every slice and takes the wires off each top net with a shape over one
+of them, so that the ECO's route routes those nets again.
+
+Run top-b0-3 (`runs/top_b0.rst`), on run top-20's top without that step,
+added 8 cells (the OR2 gates of the hold registers' inputs), moved none and
+removed 48 (8 flops and 40 gates), and routed its 63 nets clean. ABC proves
+its final database equal to the synthesized netlist. Its sign-off passed
+every check that ran up to lvs, which found 4 shorts between top wires and
+the B0 slices' metal in that margin. Run top-b0-4 is the same ECO with the
+step: 96 obstructions, 165 more nets to route (228 in all), and its route
+ended with 23 markers at the obstructions beside slices 1, 2 and 5. It was
+not finished, and the B0 top has no signed-off database and no views.
