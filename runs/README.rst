@@ -518,12 +518,12 @@ figure is the fast corner's.
      - `top-route`_
    * - top-20
      - rat_top, run top-18's ECO database routed again with the clock nets fixed and those with a rule patched to their width, commit 7d87634
-     - ECO route (18 iterations), filled, reported, GDS; sign-off TOP20_VERDICT
-     - TOP20_SETUP
-     - TOP20_TNS
-     - TOP20_HOLD
+     - ECO route (18 iterations), filled, reported, GDS; full sign-off with --record: SIGNOFF FAIL (ir, levels)
+     - +11.9 (sign-off, SS shift); +13.9 (SS func); -37.6 (flat)
+     - 0 (sign-off); -313.4 (flat)
+     - +4.5 (sign-off, FF); -10.8 (flat, FF)
      - not read
-     - 6 after 18 iterations (rect-only, at the patches that the hook drops); TOP20_DRC
+     - 6 after 18 iterations (rect-only, at the patches that the hook drops); sign-off routing, DRC and LVS clean
      - 621 changed or new in the ECO session
      - not read
      - `top-route`_

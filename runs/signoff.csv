@@ -32,16 +32,16 @@ rat_slice_b0,timed_endpoints,11433
 rat_slice_b0,wire_length_um,274304
 rat_top,bench_rename_latency_max,4
 rat_top,bench_renamed_per_cycle,8
-rat_top,cell_area_um2,8076.43
+rat_top,cell_area_um2,8077.33
 rat_top,core_area_um2,123518
 rat_top,die_area_um2,125099
-rat_top,excepted_endpoints,464
-rat_top,exceptions,16
-rat_top,hold_slack_ns,-0.001023
+rat_top,excepted_endpoints,9998
+rat_top,exceptions,17
+rat_top,hold_slack_ns,0.004528
 rat_top,max_delays_ns,1.25
 rat_top,period_ns,1.25
-rat_top,power_mw,139.159
-rat_top,setup_slack_ns,-0.030216
-rat_top,synth_cells,54490
-rat_top,timed_endpoints,23028
-rat_top,wire_length_um,1.39115e+06
+rat_top,power_mw,139.092
+rat_top,setup_slack_ns,0.011941
+rat_top,synth_cells,54987
+rat_top,timed_endpoints,27805
+rat_top,wire_length_um,1.36968e+06

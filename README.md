@@ -33,7 +33,7 @@ and top-b0-4 the B0 top on run top-20's.
 |---|---|---|---|
 | `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF PASS, 29 checks: 292 cells added and none moved (goal at most 300), setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`) |
-| `rat_top` base, current RTL, after its functional and timing ECOs and the ECO route | yes | BASE_VERDICT | top-20 (`--record`) |
+| `rat_top` base, current RTL, after its functional and timing ECOs and the ECO route | yes | SIGNOFF FAIL, 27 checks pass and 2 fail: ir, the VDD drop 2.06% (14.4 mV) against 2% at one cell in the spine (VSS 1.55%); levels, since the slice's recorded sign-off predates the top's retire mend in a file that the slice's run reads (the slice's run again is in `runs/signoff.csv` where it was run). Routing, DRC and LVS are clean; setup +11.9 ps (SS shift) and +13.9 ps (SS func), hold +4.5 ps (FF); every electrical limit, gatesim, equiv and the function checks pass | top-20 (`--record`) |
 | `rat_top` B0 | run top-b0-3 only | not signed off: run top-b0-3's route ended clean and ABC proves its database equal to the B0 netlist, but lvs finds 4 shorts where top wires cross the B0 slices' metal in the base slice's margin (its other checks that ran pass, among them frozen, equiv, slack and electrical); run top-b0-4 routes the top around the B0 slice's abstract and ended its route with 23 markers at those obstructions, not finished | top-b0-3, top-b0-4 |
 
 The hand-off views of the base top were written from run top-20's database
@@ -65,10 +65,10 @@ on a typical-only view, so every slack that touches an SRAM is an estimate.
 | scan chains | at most 600 flops, one clock | slice 496 to 497, top 98 to 452 | slice 496 to 506, top 98 to 452 | top-20 scan shift check, b0-7, top-b0-3 |
 | flat insertion delay, skew | 600 ps, 100 ps | 464.7 to 584.5 ps, skew 119.8 ps at SS; 298.7 to 406.7 ps, skew 108.0 ps at FF | not run | top-20 flat clock check |
 | flat setup and hold | 0 | -37.6 ps setup (SS func, 20 endpoints), -10.8 ps hold (FF, 11 endpoints) | not run | top-20 flat timing check |
-| top setup and hold, every corner and mode | 0 | +13.7 ps setup (SS func), +11.6 ps (SS shift), +4.4 ps hold (FF), after the functional and timing ECOs | not built | top-19 sign-off (timing checks) |
-| top static IR drop | 2% (3% with the slice) | 1.75% (VDD), 1.49% (VSS) fed at the bumps, RTL before commit 8e2f82c; not judged on the current RTL's top | not built | top-11 sign-off |
-| top power at TT, workload | none | 139.2 mW, RTL before commit 8e2f82c; the power check passes on run top-17's routed top (RTL of commit 33d8459), figure not read | not built | top-11 sign-off, top-17 |
-| top DRC, LVS and routing | clean | run top-19: LVS finds no open and 1 short; routing finds 165 markers between fixed clock nets and routed signal nets (2 shorts, 163 spacing); DRC not run | not built | top-19 sign-off (lvs, routing) |
+| top setup and hold, every corner and mode | 0 | +13.9 ps setup (SS func), +11.9 ps (SS shift), +4.5 ps hold (FF), after the functional and timing ECOs | not signed off | top-20 sign-off |
+| top static IR drop | 2% (3% with the slice) | 2.06% (VDD, 14.4 mV, over the limit), 1.55% (VSS), fed at the bumps | not signed off | top-20 sign-off |
+| top power at TT, workload | none | 139.1 mW | not signed off | top-20 sign-off |
+| top DRC, LVS and routing | clean | pass | run top-b0-3: lvs finds 4 shorts into the B0 slices; run top-b0-4: 23 route markers | top-20 sign-off, top-b0-3 sign-off, top-b0-4 |
 
 ## Building and testing
 
