@@ -31,9 +31,9 @@ and top-b0-4 the B0 top on run top-20's.
 
 | level and revision | GDS | sign-off verdict | run |
 |---|---|---|---|
-| `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed | top-16 (`--record`) |
+| `rat_slice` base | yes | SIGNOFF PASS, 28 checks, shift mode with its gated registers timed; run again on the current sources after the top's sign-off, SIGNOFF PASS with the same figures (`runs/signoff_rat_slice_top20.txt`) | top-16, top-20 (`--record`) |
 | `rat_slice` B0 | yes | SIGNOFF PASS, 29 checks: 292 cells added and none moved (goal at most 300), setup +3.8 ps at SS, hold +10.0 ps at FF | b0-12 (`--record`) |
-| `rat_top` base, current RTL, after its functional and timing ECOs and the ECO route | yes | SIGNOFF FAIL, 27 checks pass and 2 fail: ir, the VDD drop 2.06% (14.4 mV) against 2% at one cell in the spine (VSS 1.55%); levels, since the slice's recorded sign-off predates the top's retire mend in a file that the slice's run reads (the slice's run again is in `runs/signoff.csv` where it was run). Routing, DRC and LVS are clean; setup +11.9 ps (SS shift) and +13.9 ps (SS func), hold +4.5 ps (FF); every electrical limit, gatesim, equiv and the function checks pass | top-20 (`--record`) |
+| `rat_top` base, current RTL, after its functional and timing ECOs and the ECO route | yes | SIGNOFF FAIL, 27 checks pass and 2 fail: ir, the VDD drop 2.06% (14.4 mV) against 2% at one cell in the spine (VSS 1.55%); levels, since the slice's recorded sign-off predated the top's retire mend in a file that the slice's run reads; the slice's sign-off was run again after it and passes, and the top's has not been run since. Routing, DRC and LVS are clean; setup +11.9 ps (SS shift) and +13.9 ps (SS func), hold +4.5 ps (FF); every electrical limit, gatesim, equiv and the function checks pass | top-20 (`--record`) |
 | `rat_top` B0 | run top-b0-3 only | not signed off: run top-b0-3's route ended clean and ABC proves its database equal to the B0 netlist, but lvs finds 4 shorts where top wires cross the B0 slices' metal in the base slice's margin (its other checks that ran pass, among them frozen, equiv, slack and electrical); run top-b0-4 routes the top around the B0 slice's abstract and ended its route with 23 markers at those obstructions, not finished | top-b0-3, top-b0-4 |
 
 The hand-off views of the base top were written from run top-20's database
