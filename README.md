@@ -37,10 +37,12 @@ and top-b0-4 the B0 top on run top-20's.
 | `rat_top` B0 | run top-b0-3 only | not signed off: run top-b0-3's route ended clean and ABC proves its database equal to the B0 netlist, but lvs finds 4 shorts where top wires cross the B0 slices' metal in the base slice's margin (its other checks that ran pass, among them frozen, equiv, slack and electrical); run top-b0-4 routes the top around the B0 slice's abstract and ended its route with 23 markers at those obstructions, not finished | top-b0-3, top-b0-4 |
 
 The hand-off views of the base top were written from run top-20's database
-(`make handoff-top-base`); the B0 top has none. Those of the base slice were written in
-run top-17 (`make handoff-slice`), and those of the B0 slice for run b0-12's
-database (`make handoff-slice-b0`). Every open
-item stands in `signoff/pending` with its figure and cause.
+(`make handoff-top-base`), which its sign-off fails on the VDD drop; the B0
+top has none. Those of the base slice were written in run top-17 (`make
+handoff-slice`), and those of the B0 slice for run b0-12's database (`make
+handoff-slice-b0`). Every open item of the base top and the flat checks
+stands in `signoff/pending` with its figure and cause; the B0 top's state is
+in its section below.
 
 ## Targets and results
 
